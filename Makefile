@@ -14,7 +14,7 @@ PORT_RESULTS = $(PORT_WORK)/results/asap7/ftx_port/base
 PORT_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/flow/ftx_port/config.mk \
             WORK_HOME=$(PORT_WORK) NUM_CORES=$(THREADS)
 
-.PHONY: port-synth port-floorplan port-place port-cts port-route port-final port-report port-size \
+.PHONY: port-synth port-floorplan port-place port-cts port-route port-final port-eco port-report port-size \
         port-images port-route-image port-check check-floorplan check-place port-early clean-port
 
 port-synth:
@@ -37,6 +37,15 @@ port-route:
 # 6_final.odb, the extracted report at each corner, and the GDS
 port-final:
 	$(PORT_ORFS) finish
+
+# Timing, slew and routing ECO on the routed partition, a flow variant of its own: the
+# repairs and reroute (flow/lib/eco.tcl), then the flow's fill, final report and GDS
+PORT_ECO_RESULTS = $(PORT_WORK)/results/asap7/ftx_port/eco
+port-eco:
+	$(PORT_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_BASE=$(PORT_RESULTS) ECO_DRC_REPORT=$(PORT_WORK)/reports/asap7/ftx_port/base/5_route_drc.rpt \
+	  ECO_GRT_TCL=$(PROJECT)/flow/ftx_port/global_route.tcl
+	$(PORT_ORFS) FLOW_VARIANT=eco do-finish do-gds
 
 port-report: port-place
 	$(PORT_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/ftx_port/report_place.tcl RUN_LOG_NAME_STEM=report_place

@@ -5,11 +5,11 @@ SCAN_PORT_DB ?= $(or $(PORT_RESULTS),build/ftx_port/results/asap7/ftx_port/base)
 SCAN_CLUSTER_DB ?= $(or $(CLUSTER_RESULTS),build/ftx_cluster/results/asap7/ftx_cluster/base)/6_final.odb
 
 .PHONY: checks checks-bad scan-shift-port scan-shift-cluster xcheck \
-        scan-shift-port-bad scan-shift-cluster-bad xcheck-bad
+        scan-shift-port-bad scan-shift-port-sram-bad scan-shift-cluster-bad xcheck-bad
 
 checks: scan-shift-port scan-shift-cluster xcheck
 
-checks-bad: scan-shift-port-bad scan-shift-cluster-bad xcheck-bad
+checks-bad: scan-shift-port-bad scan-shift-port-sram-bad scan-shift-cluster-bad xcheck-bad
 
 scan-shift-port:
 	checks/scan_shift.sh ftx_port $(SCAN_PORT_DB) $(CHECKS_WORK)/scan_port
@@ -34,6 +34,10 @@ endef
 scan-shift-port-bad:
 	$(call expect_failure,checks/scan_shift.sh ftx_port $(SCAN_PORT_DB) $(CHECKS_WORK)/scan_port_bad \
 	  tests/cases/scan_port_se_low.tcl,$(CHECKS_WORK)/scan_port_bad.log,^FAIL  chain [0-9]+.* traced as,^pass  every scan flop on a chain)
+
+scan-shift-port-sram-bad:
+	$(call expect_failure,checks/scan_shift.sh ftx_port $(SCAN_PORT_DB) $(CHECKS_WORK)/scan_port_sram_bad \
+	  tests/cases/scan_port_sram_ce_high.tcl,$(CHECKS_WORK)/scan_port_sram_bad.log,^FAIL  .*chip enable 1 at [0-9]+ clock edges,^pass  chain 0 shifts)
 
 scan-shift-cluster-bad:
 	$(call expect_failure,checks/scan_shift.sh ftx_cluster $(SCAN_CLUSTER_DB) $(CHECKS_WORK)/scan_cluster_bad \

@@ -16,9 +16,10 @@ fail() {
   exit 1
 }
 
+# The partition holds the ring SRAMs; the top holds none of its own.
 case $level in
-  ftx_port) defines=""; sync_required=0 ;;
-  ftx_cluster) defines="+define+SCAN_CLUSTER"; sync_required=1 ;;
+  ftx_port) defines=""; sync_required=0; srams_required=4 ;;
+  ftx_cluster) defines="+define+SCAN_CLUSTER"; sync_required=1; srams_required=0 ;;
   *) fail "unknown level $level" ;;
 esac
 for tool in openroad yosys verilator; do
@@ -73,9 +74,19 @@ timeout 1800 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-PI
   || fail "simulation not built (see $work/verilator.log)"
 timeout 1200 "$work/obj/Vscan_shift_tb" > "$work/shift.log" 2>&1
 shift_status=$?
-grep -E '^(pass|FAIL) |^scan shift' "$work/shift.log"
+grep -E '^(pass|FAIL) |^scan shift' "$work/shift.log" | grep -v "chip enable"
 grep -q '^scan shift: 0 of [1-9][0-9]* chains failed' "$work/shift.log" && [ $shift_status -eq 0 ] \
   || fail "shift simulation (exit $shift_status, see $work/shift.log)"
+
+# SRAM chip enables through the shift
+watched=$(grep -c '^note  .*: chip enable watched' "$work/shift.log")
+enabled=$(grep -E '^FAIL  .*: chip enable' "$work/shift.log" | sed 's/ at a clock edge.*//' | sort | uniq -c)
+[ "$watched" -eq "$srams_required" ] || fail "$watched SRAM chip enables watched, $srams_required expected"
+if [ -n "$enabled" ]; then
+  echo "$enabled" | sed 's/^ *\([0-9]*\) FAIL  \(.*\)/FAIL  \2 at \1 clock edges in shift/'
+  fail "an SRAM chip enable was not low through the shift"
+fi
+[ "$watched" -eq 0 ] || echo "pass  $watched SRAM chip enables low at every clock edge of the shift"
 
 [ $trace_status -eq 0 ] || fail "chain trace (see $work/trace.log)"
 echo "scan shift $level: pass"

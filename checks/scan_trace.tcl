@@ -94,6 +94,12 @@ dict for {name master} $masters {
       puts $models "  initial $pin = '0;"
     }
   }
+  # A memory with a chip enable must see it low at every clock edge of the shift, or it
+  # reads and writes at random while the chains move.
+  if {[dict exists $buses ce_in] && $clock ne ""} {
+    puts $models "  initial \$display(\"note  %m: chip enable watched\");"
+    puts $models "  always @(posedge $clock) if (ce_in !== 1'b0) \$display(\"FAIL  %m: chip enable %b at a clock edge in shift\", ce_in);"
+  }
   puts $models "endmodule\n"
 }
 close $models

@@ -86,7 +86,7 @@ targets:
 # Bad inputs
 # Each case must fail its check with the line given; the target fails if a case passes.
 # The cases in tests/cases change a copy of the inputs above.
-expect_failure = if ( $(1) ) > $(strip $(2)) 2>&1; then echo "FAIL  $(strip $(3)): passed"; exit 1; \
+expect_failing_case = if ( $(1) ) > $(strip $(2)) 2>&1; then echo "FAIL  $(strip $(3)): passed"; exit 1; \
                  elif grep -q "$(4)" $(strip $(2)); then \
                    echo "pass  $(strip $(3)) fails: $$(grep -m1 '$(4)' $(strip $(2)))"; \
                  else echo "FAIL  $(strip $(3)): failed without '$(4)', see $(strip $(2))"; exit 1; fi
@@ -95,16 +95,16 @@ flat-timing-bad:
 	mkdir -p $(BAD_OUT)
 	sed -f tests/cases/flat_unlinked_cell.sed $(FLAT_PORT_NETLIST) > $(BAD_OUT)/flat_unlinked_cell.v
 	awk -f tests/cases/flat_unannotated.awk $(FLAT_TOP_SPEF) > $(BAD_OUT)/flat_unannotated.spef
-	@$(call expect_failure,$(FLAT_INPUTS) FLAT_PORT_NETLIST=$(BAD_OUT)/flat_unlinked_cell.v \
+	@$(call expect_failing_case,$(FLAT_INPUTS) FLAT_PORT_NETLIST=$(BAD_OUT)/flat_unlinked_cell.v \
 	  FLAT_RESULT=$(BAD_OUT)/flat_unlinked_cell.txt $(STA) checks/flat_timing.tcl,$(BAD_OUT)/flat_unlinked_cell.log,\
 	  partition netlist with an unknown cell,FAIL  every one of)
-	@$(call expect_failure,$(FLAT_INPUTS) FLAT_PORT_SPEF=$(BAD_OUT)/no_such.spef \
+	@$(call expect_failing_case,$(FLAT_INPUTS) FLAT_PORT_SPEF=$(BAD_OUT)/no_such.spef \
 	  FLAT_RESULT=$(BAD_OUT)/flat_missing_spef.txt $(STA) checks/flat_timing.tcl,$(BAD_OUT)/flat_missing_spef.log,\
 	  partition parasitics missing,FAIL  inputs present)
-	@$(call expect_failure,$(FLAT_INPUTS) FLAT_TOP_SPEF=$(BAD_OUT)/flat_unannotated.spef \
+	@$(call expect_failing_case,$(FLAT_INPUTS) FLAT_TOP_SPEF=$(BAD_OUT)/flat_unannotated.spef \
 	  FLAT_RESULT=$(BAD_OUT)/flat_unannotated.txt $(STA) checks/flat_timing.tcl,$(BAD_OUT)/flat_unannotated.log,\
 	  top parasitics with nets left out,FAIL  drivers with loads but without)
-	@$(call expect_failure,$(FLAT_INPUTS) FLAT_EXTRA_SDC=tests/cases/flat_setup_uncertainty.sdc \
+	@$(call expect_failing_case,$(FLAT_INPUTS) FLAT_EXTRA_SDC=tests/cases/flat_setup_uncertainty.sdc \
 	  FLAT_RESULT=$(BAD_OUT)/flat_setup_uncertainty.txt $(STA) checks/flat_timing.tcl,$(BAD_OUT)/flat_setup_uncertainty.log,\
 	  setup uncertainty of 400 ps,FAIL  worst setup slack)
 
@@ -114,18 +114,18 @@ targets-bad:
 	  CASE_IN=$${case#*:} CASE_OUT=$(BAD_OUT)/$${case%%:*}.odb $(OPENROAD) -no_init tests/cases/$${case%%:*}.tcl \
 	    > $(BAD_OUT)/$${case%%:*}_edit.log 2>&1 || exit 1; \
 	done
-	@$(call expect_failure,$(TARGETS_INPUTS) TARGETS_PORT_DB=$(BAD_OUT)/targets_slvt.odb \
+	@$(call expect_failing_case,$(TARGETS_INPUTS) TARGETS_PORT_DB=$(BAD_OUT)/targets_slvt.odb \
 	  TARGETS_FLOORPLAN_RESULT=$(BAD_OUT)/targets_slvt.txt $(OPENROAD) -no_init checks/targets_floorplan.tcl,\
 	  $(BAD_OUT)/targets_slvt.log,partition with half its cells moved to SLVT,FAIL  SLVT)
-	@$(call expect_failure,$(TARGETS_INPUTS) TARGETS_TOP_DB=$(BAD_OUT)/targets_lane_order.odb \
+	@$(call expect_failing_case,$(TARGETS_INPUTS) TARGETS_TOP_DB=$(BAD_OUT)/targets_lane_order.odb \
 	  TARGETS_FLOORPLAN_RESULT=$(BAD_OUT)/targets_lane_order.txt $(OPENROAD) -no_init checks/targets_floorplan.tcl,\
 	  $(BAD_OUT)/targets_lane_order.log,two PHY pins swapped,FAIL  south edge west to east)
-	@$(call expect_failure,$(TARGETS_INPUTS) TARGETS_TOP_DB=$(BAD_OUT)/targets_north_channel.odb \
+	@$(call expect_failing_case,$(TARGETS_INPUTS) TARGETS_TOP_DB=$(BAD_OUT)/targets_north_channel.odb \
 	  TARGETS_FLOORPLAN_RESULT=$(BAD_OUT)/targets_north_channel.txt $(OPENROAD) -no_init checks/targets_floorplan.tcl,\
 	  $(BAD_OUT)/targets_north_channel.log,die 10 um taller,FAIL  north channel)
-	@$(call expect_failure,$(TARGETS_INPUTS) TARGETS_PORT_START_DB=$(BAD_OUT)/no_such.odb \
+	@$(call expect_failing_case,$(TARGETS_INPUTS) TARGETS_PORT_START_DB=$(BAD_OUT)/no_such.odb \
 	  TARGETS_FLOORPLAN_RESULT=$(BAD_OUT)/targets_missing_db.txt $(OPENROAD) -no_init checks/targets_floorplan.tcl,\
 	  $(BAD_OUT)/targets_missing_db.log,floorplan database missing,FAIL  databases present)
-	@$(call expect_failure,$(FLAT_INPUTS) TARGETS_EXTRA_SDC=tests/cases/targets_late_port_register.sdc \
+	@$(call expect_failing_case,$(FLAT_INPUTS) TARGETS_EXTRA_SDC=tests/cases/targets_late_port_register.sdc \
 	  TARGETS_CLOCK_RESULT=$(BAD_OUT)/targets_late_port_register.txt $(STA) checks/targets_clock.tcl,\
 	  $(BAD_OUT)/targets_late_port_register.log,a port register of u_port3 clocked late,FAIL  partition:)

@@ -68,8 +68,11 @@ foreach root [get_cells -quiet clkbuf_regs_*] {
 estimate_parasitics -placement
 
 # Partitions against the top's registers
-# Each partition's view gives its own insertion delay from its clock pin; the figures show
-# how well the partitions' flops meet the top's.
+# Each partition's view gives its own insertion delay from its clock pin. Partitions that
+# come early get buffers ahead of their clock pin; the figures show how well the
+# partitions' flops then meet the top's.
+report_partition_clocks
+balance_partition_clocks BUFx4_ASAP7_75t_L
 report_partition_clocks
 
 repair_timing_helper

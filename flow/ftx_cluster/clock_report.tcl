@@ -111,3 +111,41 @@ proc balance_register_tree {root buffer} {
   puts [format "clock_report: %s: %d registers, %d buffers ahead, %.1f ps from the other %d registers' mean" \
     $root [llength $below] $count [expr {[mean_late_arrival $below] - $target}] [llength $others]]
 }
+
+# Buffers in front of each partition's clock pin until its flops (pin arrival plus the
+# view's insertion delay at the named corner) are within half a buffer of the top
+# registers' mean arrival, the reference of every partition port budget. A partition
+# clocked early takes the difference out of its inputs' setup budget (cluster-route-4:
+# the PHY credit inputs of ports 0, 1, 6 and 7 and the DLP trunk's far end, with the
+# partitions' flops 2 to 78 ps ahead of the mean).
+proc balance_partition_clocks {buffer {corner slow}} {
+  set top {}
+  foreach pin [all_registers -clock_pins -clock clk_link] {
+    if {[regexp {^u_port\d+/} [get_full_name $pin]]} continue
+    lappend top [clock_arrival $pin]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$top] / [llength $top]}]
+  set insertion [partition_insertion $corner]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach pin [get_pins u_port*/clk_link] {
+    set name [get_full_name $pin]
+    set partition [lindex [split $name /] 0]
+    set iterm [$block findITerm $name]
+    set box [$iterm getBBox]
+    set xy [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMax] / double($dbu) + 1.0}]]
+    set step 0.0
+    set start [clock_arrival $pin]
+    for {set count 0} {$count < 16} {incr count} {
+      set arrival [clock_arrival $pin]
+      set gap [expr {$mean - ($arrival + $insertion)}]
+      if {$gap < $step / 2} break
+      insert_buffer -buffer_cell $buffer -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location $xy -buffer_name "clkbuf_${partition}_delay" -net_name "clk_${partition}_delay"
+      estimate_parasitics -placement
+      set step [expr {[clock_arrival $pin] - $arrival}]
+    }
+    puts [format "clock_report: %s: %d buffers ahead of its clock pin, flops %+.1f ps from the top mean (%+.1f before)" \
+      $partition $count [expr {[clock_arrival $pin] + $insertion - $mean}] [expr {$start + $insertion - $mean}]]
+  }
+}

@@ -5,8 +5,8 @@ PROJECT ?= $(CURDIR)
 PORT_WORK ?= $(PROJECT)/build/ftx_port
 PORT_RESULTS ?= $(PORT_WORK)/results/asap7/ftx_port/base
 
-# Four threads, so runs repeat exactly
-CLUSTER_THREADS := 4
+# Six threads, fixed so that runs repeat exactly, beside the partition's eight
+CLUSTER_THREADS := 6
 CLUSTER_WORK ?= $(PROJECT)/build/ftx_cluster
 CLUSTER_RESULTS = $(CLUSTER_WORK)/results/asap7/ftx_cluster/base
 PORT_VIEWS ?= $(PORT_WORK)/views
@@ -15,18 +15,21 @@ CLUSTER_ORFS = OMP_NUM_THREADS=$(CLUSTER_THREADS) $(MAKE) -f $(FLOW_HOME)/Makefi
                WORK_HOME=$(CLUSTER_WORK) NUM_CORES=$(CLUSTER_THREADS) PORT_VIEWS=$(CLUSTER_VIEWS)
 
 .PHONY: port-views cluster-views cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt \
-        cluster-route cluster-final cluster-check cluster-report cluster-image cluster-route-image \
+        cluster-route cluster-final cluster-eco cluster-check cluster-report cluster-image cluster-route-image \
         cluster-power-sources cluster-early cluster-report-stage clean-cluster
 
 # Partition views
 # Written from the partition's routed database once it exists, from the placed one until
 # then, one session per view. The partition's own flow makes the database.
-PORT_VIEW_DB = $(firstword $(wildcard $(PORT_RESULTS)/6_final.odb $(PORT_RESULTS)/3_place.odb))
+# PORT_VIEW_STAGE=4_cts (with a PORT_VIEWS folder of its own) writes interim views from
+# the partition's tree.
+PORT_VIEW_STAGE ?=
+PORT_VIEW_DB = $(if $(PORT_VIEW_STAGE),$(PORT_RESULTS)/$(PORT_VIEW_STAGE).odb,$(firstword $(wildcard $(PORT_RESULTS)/6_final.odb $(PORT_RESULTS)/3_place.odb)))
 PORT_VIEW_FILES = $(PORT_VIEWS)/ftx_port.lef $(PORT_VIEWS)/ftx_port_slow.lib \
                   $(PORT_VIEWS)/ftx_port_fast.lib $(PORT_VIEWS)/ftx_port_typical.lib
 VIEW_ORFS = OMP_NUM_THREADS=$(CLUSTER_THREADS) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/flow/ftx_port/config.mk \
             WORK_HOME=$(PORT_WORK) NUM_CORES=$(CLUSTER_THREADS) LOG_DIR=$(PORT_VIEWS)/logs \
-            VIEWS_DIR=$(PORT_VIEWS) VIEW_SDC=$(PROJECT)/flow/ftx_port/func.sdc \
+            VIEWS_DIR=$(PORT_VIEWS) VIEW_SDC=$(PROJECT)/flow/ftx_port/func.sdc VIEW_STAGE=$(PORT_VIEW_STAGE) \
             'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
             RUN_SCRIPT=$(PROJECT)/flow/views/write_views.tcl
 
@@ -86,6 +89,16 @@ cluster-route: | $(CLUSTER_VIEW_FILES)
 # Filler, extraction, final report and the GDS with the partition's merged in
 cluster-final: | $(CLUSTER_VIEW_FILES) $(CLUSTER_VIEWS)/ftx_port.gds
 	$(CLUSTER_ORFS) finish
+
+# Timing, slew and routing ECO on the routed top against the partition views of the
+# top's copy, a flow variant of its own (flow/lib/eco.tcl), then the flow's fill, final
+# report and merged GDS
+CLUSTER_ECO_RESULTS = $(CLUSTER_WORK)/results/asap7/ftx_cluster/eco
+cluster-eco: | $(CLUSTER_VIEW_FILES) $(CLUSTER_VIEWS)/ftx_port.gds
+	$(CLUSTER_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_BASE=$(CLUSTER_RESULTS) ECO_DRC_REPORT=$(CLUSTER_WORK)/reports/asap7/ftx_cluster/base/5_route_drc.rpt \
+	  ECO_GRT_TCL=$(PROJECT)/flow/ftx_cluster/global_route.tcl
+	$(CLUSTER_ORFS) FLOW_VARIANT=eco do-finish do-gds
 
 # Floorplan targets, slow-corner timing and channel use of the placed top
 cluster-check: cluster-place

@@ -64,8 +64,14 @@ export POST_CTS_TCL = $(PORT_FLOW)/clock.tcl
 export PORT_SDC = $(PORT_FLOW)/flow.sdc
 # timing is repaired in POST_CTS_TCL, after the SDC is read against the tree
 export SKIP_CTS_REPAIR_TIMING = 1
-# flat timing at the top reads hold 4 to 6 ps worse than the block alone
-export HOLD_SLACK_MARGIN = 6
+# flat timing at the top reads hold 4 to 6 ps worse than the block alone, and the routed
+# partition read 1.2 ps under its hold at 6 (port-route-2)
+export HOLD_SLACK_MARGIN = 9
+# the routed partition read setup 24 ps worse than global route's estimate (port-route-2:
+# +0.9 at global route, -23.1 extracted, on the CRC term registers)
+export SETUP_SLACK_MARGIN = 20
+# routed slews rose past 320 ps on 19 long scan links that met the limit at global route
+export SLEW_MARGIN = 20
 
 # Global route
 # lower layers kept for pin access (reasons in the script)
@@ -75,6 +81,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(PORT_FLOW)/global_route.tcl
 # Fillers only: a decap cell placed after routing can break the spacing to routed wires,
 # and static drop, the one power check, gains nothing from decap.
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+# port-route-2 reached 4 violations in pass 4 and 3 from pass 5 on, for another 50
+# minutes; what is left goes to the ECO stage
+export DETAILED_ROUTE_END_ITERATION = 10
 
 # Final report and GDS
 # the stock report reads the extracted parasitics once for both corners

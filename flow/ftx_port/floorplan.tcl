@@ -28,7 +28,10 @@ set sram_height [expr {[$master getHeight] / double($dbu)}]
 # east edge faces west; the tracker and arbiter take the column between them. The stamp
 # stage is the largest unit, so the band below the stacks gets four sevenths of the height
 # they leave and the ingress and packer the band above.
-set free_height [expr {$core_top - $core_bottom - 2 * $sram_height}]
+# The two SRAMs of a stack stand four rows apart: abutted, the upper one's lowest pin
+# (rdata[0] on M4) lay within spacing of the lower one's edge (port-route-2).
+set stack_gap [expr {4 * $row_height}]
+set free_height [expr {$core_top - $core_bottom - 2 * $sram_height - $stack_gap}]
 set stack_bottom [expr {$core_bottom + round($free_height * 4 / 7 / $row_height) * $row_height}]
 
 foreach inst $srams {
@@ -40,7 +43,7 @@ foreach inst $srams {
   }
   switch -glob $name {
     *_lo* { set y $stack_bottom }
-    *_hi* { set y [expr {$stack_bottom + $sram_height}] }
+    *_hi* { set y [expr {$stack_bottom + $sram_height + $stack_gap}] }
     default { error "floorplan: $name is neither the low nor the high half" }
   }
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation

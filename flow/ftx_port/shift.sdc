@@ -45,9 +45,11 @@ set_input_delay {*}$outside -min 0 $fabric_in
 set_output_delay {*}$outside -max 400 [get_ports in_credit]
 set_output_delay {*}$outside -min 0 [get_ports in_credit]
 
+# The trunks' 40 ps minimum holds in shift too: the top's east registers and trunk
+# buffers are the same in both modes.
 set trunk_in [get_ports {ack_valid ack_nak ack_seq[*] dlp[*]}]
 set_input_delay {*}$outside -max 650 $trunk_in
-set_input_delay {*}$outside -min 0 $trunk_in
+set_input_delay {*}$outside -min 40 $trunk_in
 
 set_input_delay {*}$outside -max 400 [get_ports {rst_n cfg_valid scan_en test_mode}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n cfg_valid scan_en test_mode}]

@@ -38,8 +38,16 @@ proc scan_leaf_order {block} {
         error "scan_leaf_order: chain $chain does not end"
       }
     }
-    if {[$scan_out getNet] ne $net} {
-      error "scan_leaf_order: chain $chain ends on [$net getName], not on scan_out\[$chain\]"
+    # The tail is the scan_out port or the port buffer in front of it.
+    set tail $scan_out
+    set tail_net [$scan_out getNet]
+    foreach term [$tail_net getITerms] {
+      if {[$term isOutputSignal] && [string match scan_out_buffer_* [[$term getInst] getName]]} {
+        set tail [[$term getInst] findITerm A]
+      }
+    }
+    if {[$tail getNet] ne $net} {
+      error "scan_leaf_order: chain $chain ends on [$net getName], not at scan_out\[$chain\]"
     }
     if {[llength $flops] < 2} {
       error "scan_leaf_order: chain $chain has [llength $flops] flops"
@@ -73,7 +81,7 @@ proc scan_leaf_order {block} {
     foreach flop $order {
       [$flop findITerm SI] disconnect
     }
-    $scan_out disconnect
+    $tail disconnect
     set net $head_net
     foreach flop $order {
       [$flop findITerm SI] connect $net
@@ -84,7 +92,7 @@ proc scan_leaf_order {block} {
       }
       set previous_leaf $leaf
     }
-    $scan_out connect $net
+    $tail connect $net
 
     set old_changes 0
     set previous_leaf ""

@@ -18,6 +18,24 @@ if {!$chains || [llength $flops] < 2 * $chains} {
   error "scan_stitch: $chains scan inputs for [llength $flops] flops"
 }
 
+# Port buffers: the master that the flow's port buffering chose for the other outputs
+set core [$block getCoreArea]
+set port_buffer_master ""
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal] && [string match BUF* [$master getName]]} {
+      set port_buffer_master $master
+      break
+    }
+  }
+  if {$port_buffer_master ne ""} break
+}
+if {$port_buffer_master eq ""} {
+  error "scan_stitch: no output port has a buffer to copy"
+}
+
 # Net on a flop's QN, made if the output was unused
 proc scan_output_net {block inst} {
   set pin [$inst findITerm QN]
@@ -56,10 +74,20 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set net [scan_output_net $block $inst]
   }
 
-  # Tail: scan_out leaves its tie cell for the last flop's output.
+  # Tail: scan_out leaves its tie cell for a port buffer that the last flop drives, so
+  # that the port sees one buffer and not the chain's last link.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set old [$scan_out getNet]
-  $scan_out connect $net
+  set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+  set pin_box [$scan_out getBBox]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [$port_buffer_master getWidth])}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_buffer_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set port_net [odb::dbNet_create $block "scan_out_$chain"]
+  [$buffer findITerm Y] connect $port_net
+  $scan_out connect $port_net
   if {$old ne "NULL" && [llength [$old getITerms]] == 1 && ![llength [$old getBTerms]]} {
     set driver [[lindex [$old getITerms] 0] getInst]
     if {[string match TIE* [[$driver getMaster] getName]]} {

@@ -6,12 +6,21 @@ set view $::env(VIEW)
 set views $::env(VIEWS_DIR)
 file mkdir $views
 
-# Routed database once there is one, placed until then
+# Routed database once there is one, placed until then; VIEW_STAGE names another stage,
+# such as 4_cts for interim views with the built clock tree, so the top can start before
+# the partition is routed.
 set stage ""
-foreach candidate {6_final 3_place} {
-  if {[file exists $::env(RESULTS_DIR)/$candidate.odb]} {
-    set stage $candidate
-    break
+if {[info exists ::env(VIEW_STAGE)] && $::env(VIEW_STAGE) ne ""} {
+  set stage $::env(VIEW_STAGE)
+  if {![file exists $::env(RESULTS_DIR)/$stage.odb]} {
+    error "write_views: no $stage.odb in $::env(RESULTS_DIR)"
+  }
+} else {
+  foreach candidate {6_final 3_place} {
+    if {[file exists $::env(RESULTS_DIR)/$candidate.odb]} {
+      set stage $candidate
+      break
+    }
   }
 }
 if {$stage eq ""} {
@@ -52,7 +61,14 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {$stage eq "6_final"} {
   read_spef $::env(RESULTS_DIR)/6_final.spef
   set_propagated_clock [all_clocks]
+} elseif {$stage eq "3_place"} {
+  estimate_parasitics -placement
 } else {
+  # A built tree: clock wires estimated on M5, where the tree routes, as the partition's
+  # own clock stage does; the platform's average of all layers would make the insertion
+  # delay too long.
+  set_wire_rc -clock -layer M5
+  set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 }
 

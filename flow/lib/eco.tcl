@@ -1,0 +1,148 @@
+# Timing, slew and routing ECO on a routed database, run by the flow's 'run' target in a
+# flow variant of its own. Used by both levels.
+#
+# ECO_BASE        results folder of the routed run (6_final.odb, .sdc and .spef)
+# ECO_DRC_REPORT  its detailed route report
+# ECO_GRT_TCL     the level's global routing layer script
+# The variant's RESULTS_DIR receives 5_route.odb and 5_route.sdc, from which the flow's
+# own fill, final report and GDS steps run again.
+#
+# A round, each step on the routed database:
+#   1. the extracted parasitics at both corners, and the routed run's constraints
+#   2. fillers out, the global router started incrementally
+#   3. slew repair, setup repair, hold repair, with the flow's margins
+#   4. new and resized cells legalized with every other cell locked
+#   5. wires taken off the nets whose pins changed or moved and off the nets of the routed
+#      run's last violations; those nets are routed again
+#   6. fillers back, supplies joined
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/util.tcl
+
+set base $::env(ECO_BASE)
+foreach file {6_final.odb 6_final.sdc 6_final.spef} {
+  if {![file exists $base/$file]} {
+    error "eco: no $file in $base"
+  }
+}
+
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $base/6_final.odb
+read_sdc $base/6_final.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $base/6_final.spef
+}
+set block [ord::get_db_block]
+
+source [file join [file dirname [info script]] report.tcl]
+proc eco_figures {label} {
+  puts "\neco: $label"
+  report_corner_slacks
+  puts "eco: slew violations [sta::max_slew_violation_count],\
+        capacitance violations [sta::max_capacitance_violation_count]"
+}
+eco_figures "routed run"
+
+# Signature of each net: its pins with their cells' masters and places
+proc net_signatures {block} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# Nets named by the routed run's last violations
+set violation_nets {}
+set drc_report $::env(ECO_DRC_REPORT)
+if {[file exists $drc_report]} {
+  set file [open $drc_report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source [regexp -all -inline {net:\S+} $sources] {
+        lappend violation_nets [string range $source 4 end]
+      }
+    }
+  }
+  close $file
+  set violation_nets [lsort -unique $violation_nets]
+  puts "eco: [llength $violation_nets] nets in the routed run's violations: [join $violation_nets { }]"
+} else {
+  error "eco: no detailed route report $drc_report"
+}
+
+set before [net_signatures $block]
+
+# Fillers out, router ready
+remove_fillers
+source $::env(ECO_GRT_TCL)
+global_route -start_incremental
+
+# Repairs, on the extracted parasitics; the repairs estimate the nets they change
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+# Legalize only what the repairs added or resized
+set locked 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    incr locked
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# Wires off the changed nets
+set after [net_signatures $block]
+set rerouted 0
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins || $name in $violation_nets} {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+puts "eco: $rerouted nets to route again"
+global_route -end_incremental
+
+# Detailed routing, with the flow's own arguments
+set arguments {}
+append_env_var arguments dbProcessNode -db_process_node 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1 {*}$arguments
+
+# Fillers and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Figures with the routing estimate; the final report extracts again
+estimate_parasitics -global_routing
+eco_figures "after the ECO, global-route parasitics"
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
