@@ -114,7 +114,7 @@ ci-function: model-selftest function-cluster function-port
 # are shifted on the placed partition, the only database CI builds.
 ci-flow:
 	$(MAKE) port-check
-	$(MAKE) scan-shift-port scan-shift-port-bad SCAN_PORT_DB=$(PORT_RESULTS)/3_place.odb
+	$(MAKE) scan-shift-port scan-shift-port-bad scan-shift-port-sram-bad SCAN_PORT_DB=$(PORT_RESULTS)/3_place.odb
 	$(MAKE) cluster-early-synth
 
 # The four-state run and its bad input

@@ -205,9 +205,10 @@ which the covering check was seen to pass, and is open until then.
      - The SRAMs read and write at random during scan shift.
      - The SRAM wrapper holds chip enable low while ``scan_en`` is high.
      - scan shift simulation through every chain
-     - chains shift (port-route-2, cluster-route-4), but that simulation ties the
-       SRAM outputs low and does not watch chip enable, so the wrapper's rule is still
-       untested: open
+     - the scan shift simulation watches each SRAM's chip enable at every clock edge of
+       the shift: all four low on the placed partition of port-route-3 (also in CI), and
+       the check fails when one is tied high (``tests/cases/scan_port_sram_ce_high.tcl``);
+       SRAM outputs are still tied low in that simulation: closed
 
    * - M12
      - A NOP flit's sequence field was not defined.

@@ -15,7 +15,7 @@ CLUSTER_ORFS = OMP_NUM_THREADS=$(CLUSTER_THREADS) $(MAKE) -f $(FLOW_HOME)/Makefi
                WORK_HOME=$(CLUSTER_WORK) NUM_CORES=$(CLUSTER_THREADS) PORT_VIEWS=$(CLUSTER_VIEWS)
 
 .PHONY: port-views cluster-views cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt \
-        cluster-route cluster-final cluster-eco cluster-check cluster-report cluster-image cluster-route-image \
+        cluster-route cluster-drt cluster-final cluster-eco cluster-check cluster-report cluster-image cluster-route-image \
         cluster-power-sources cluster-early cluster-report-stage clean-cluster
 
 # Partition views
@@ -85,6 +85,10 @@ cluster-grt: | $(CLUSTER_VIEW_FILES)
 
 cluster-route: | $(CLUSTER_VIEW_FILES)
 	$(CLUSTER_ORFS) do-route
+
+# Detailed routing and fillers on the existing global route
+cluster-drt: | $(CLUSTER_VIEW_FILES)
+	$(CLUSTER_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Filler, extraction, final report and the GDS with the partition's merged in
 cluster-final: | $(CLUSTER_VIEW_FILES) $(CLUSTER_VIEWS)/ftx_port.gds

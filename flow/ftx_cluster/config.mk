@@ -107,9 +107,18 @@ export CLUSTER_TIMING_SDC = $(CLUSTER_SDC)
 export SKIP_CTS_REPAIR_TIMING = 1
 # flat timing reads hold inside a partition a few ps worse than the partition alone
 export HOLD_SLACK_MARGIN = 10
+# the partition read setup 24 ps and slews well over the flow's estimates once routed and
+# extracted (port-route-2); the top keeps the same margins
+export SETUP_SLACK_MARGIN = 20
+export SLEW_MARGIN = 20
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(CLUSTER_FLOW)/global_route.tcl
+# what the router leaves after pass 12 goes to the ECO stage
+export DETAILED_ROUTE_END_ITERATION = 12
+# fillers only, as in the partition: decap placed after routing can break spacing to the
+# routed wires
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 
 # Final report and GDS
 export POST_FINAL_REPORT_TCL = $(CLUSTER_FLOW)/final_timing.tcl

@@ -8,6 +8,7 @@ set block [ord::get_db_block]
 # instead of putting the SRAMs on a macro tree of their own. Clock wires are estimated on
 # M5, the middle of the clock layers M4 to M6, not at the platform's average of all layers.
 if {![info exists ::sram_clock_pins]} {
+  source [file join [file dirname [info script]] input_registers.tcl]
   set_wire_rc -clock -layer M5
   set ::sram_clock_pins {}
   foreach inst [$block getInsts] {
