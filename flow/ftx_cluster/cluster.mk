@@ -24,11 +24,14 @@ CLUSTER_ORFS = OMP_NUM_THREADS=$(CLUSTER_THREADS) $(MAKE) -f $(FLOW_HOME)/Makefi
 # PORT_VIEW_STAGE=4_cts (with a PORT_VIEWS folder of its own) writes interim views from
 # the partition's tree.
 PORT_VIEW_STAGE ?=
-PORT_VIEW_DB = $(if $(PORT_VIEW_STAGE),$(PORT_RESULTS)/$(PORT_VIEW_STAGE).odb,$(firstword $(wildcard $(PORT_RESULTS)/6_final.odb $(PORT_RESULTS)/3_place.odb)))
+# PORT_VARIANT=eco takes them from the partition's ECO variant.
+PORT_VARIANT ?= base
+PORT_VIEW_RESULTS = $(PORT_WORK)/results/asap7/ftx_port/$(PORT_VARIANT)
+PORT_VIEW_DB = $(if $(PORT_VIEW_STAGE),$(PORT_VIEW_RESULTS)/$(PORT_VIEW_STAGE).odb,$(firstword $(wildcard $(PORT_VIEW_RESULTS)/6_final.odb $(PORT_VIEW_RESULTS)/3_place.odb)))
 PORT_VIEW_FILES = $(PORT_VIEWS)/ftx_port.lef $(PORT_VIEWS)/ftx_port_slow.lib \
                   $(PORT_VIEWS)/ftx_port_fast.lib $(PORT_VIEWS)/ftx_port_typical.lib
 VIEW_ORFS = OMP_NUM_THREADS=$(CLUSTER_THREADS) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/flow/ftx_port/config.mk \
-            WORK_HOME=$(PORT_WORK) NUM_CORES=$(CLUSTER_THREADS) LOG_DIR=$(PORT_VIEWS)/logs \
+            WORK_HOME=$(PORT_WORK) FLOW_VARIANT=$(PORT_VARIANT) NUM_CORES=$(CLUSTER_THREADS) LOG_DIR=$(PORT_VIEWS)/logs \
             VIEWS_DIR=$(PORT_VIEWS) VIEW_SDC=$(PROJECT)/flow/ftx_port/func.sdc VIEW_STAGE=$(PORT_VIEW_STAGE) \
             'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
             RUN_SCRIPT=$(PROJECT)/flow/views/write_views.tcl
@@ -55,14 +58,14 @@ $(CLUSTER_VIEWS)/%: | $(PORT_VIEWS)/%
 	mkdir -p $(CLUSTER_VIEWS)
 	cp -p $(PORT_VIEWS)/$* $@
 
-$(CLUSTER_VIEWS)/ftx_port.gds: | $(PORT_RESULTS)/6_final.gds
+$(CLUSTER_VIEWS)/ftx_port.gds: | $(PORT_VIEW_RESULTS)/6_final.gds
 	mkdir -p $(CLUSTER_VIEWS)
-	cp -p $(PORT_RESULTS)/6_final.gds $@
+	cp -p $(PORT_VIEW_RESULTS)/6_final.gds $@
 
 cluster-views: $(PORT_VIEW_FILES)
 	mkdir -p $(CLUSTER_VIEWS)
 	cp -p $(PORT_VIEW_FILES) $(CLUSTER_VIEWS)/
-	if [ -f $(PORT_RESULTS)/6_final.gds ]; then cp -p $(PORT_RESULTS)/6_final.gds $(CLUSTER_VIEWS)/ftx_port.gds; fi
+	if [ -f $(PORT_VIEW_RESULTS)/6_final.gds ]; then cp -p $(PORT_VIEW_RESULTS)/6_final.gds $(CLUSTER_VIEWS)/ftx_port.gds; fi
 	ls -l $(CLUSTER_VIEWS)
 
 # Top level, stage by stage
@@ -101,7 +104,7 @@ CLUSTER_ECO_RESULTS = $(CLUSTER_WORK)/results/asap7/ftx_cluster/eco
 cluster-eco: | $(CLUSTER_VIEW_FILES) $(CLUSTER_VIEWS)/ftx_port.gds
 	$(CLUSTER_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_BASE=$(CLUSTER_RESULTS) ECO_DRC_REPORT=$(CLUSTER_WORK)/reports/asap7/ftx_cluster/base/5_route_drc.rpt \
-	  ECO_GRT_TCL=$(PROJECT)/flow/ftx_cluster/global_route.tcl
+	  ECO_GRT_TCL=$(PROJECT)/flow/ftx_cluster/global_route.tcl ECO_PRE_TCL=$(PROJECT)/flow/ftx_cluster/eco_clocks.tcl
 	$(CLUSTER_ORFS) FLOW_VARIANT=eco do-finish do-gds
 
 # Floorplan targets, slow-corner timing and channel use of the placed top

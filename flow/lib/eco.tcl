@@ -4,6 +4,7 @@
 # ECO_BASE        results folder of the routed run (6_final.odb, .sdc and .spef)
 # ECO_DRC_REPORT  its detailed route report
 # ECO_GRT_TCL     the level's global routing layer script
+# ECO_PRE_TCL     optional: the level's own edits ahead of the repairs
 # The variant's RESULTS_DIR receives 5_route.odb and 5_route.sdc, from which the flow's
 # own fill, final report and GDS steps run again.
 #
@@ -84,11 +85,23 @@ if {[file exists $drc_report]} {
 }
 
 set before [net_signatures $block]
+# cells that the level's own edits move, legalized with the repairs' new cells
+set ::eco_movable {}
 
 # Fillers out, router ready
 remove_fillers
 source $::env(ECO_GRT_TCL)
 global_route -start_incremental
+
+# The level's own edits ahead of the repairs (ECO_PRE_TCL), with the extracted
+# parasitics read again afterwards for the nets they left
+if {[info exists ::env(ECO_PRE_TCL)] && $::env(ECO_PRE_TCL) ne ""} {
+  source $::env(ECO_PRE_TCL)
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $base/6_final.spef
+  }
+  eco_figures "after [file tail $::env(ECO_PRE_TCL)]"
+}
 
 # Repairs, on the extracted parasitics; the repairs estimate the nets they change
 repair_design_helper
@@ -98,7 +111,7 @@ repair_timing_helper -hold
 # Legalize only what the repairs added or resized
 set locked 0
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $::eco_movable} {
     $inst setPlacementStatus LOCKED
     incr locked
   }
