@@ -106,6 +106,10 @@ if {[info exists ::env(ECO_PRE_TCL)] && $::env(ECO_PRE_TCL) ne ""} {
 # Repairs, on the extracted parasitics; the repairs estimate the nets they change
 repair_design_helper
 repair_timing_helper -setup
+# Hold buffers may use setup slack down to zero rather than down to the setup margin: at
+# global route in port-route-3, with the 20 ps setup margin, hold repair inserted 6
+# buffers and left 818 endpoints under its margin.
+set ::env(SETUP_SLACK_MARGIN) 0
 repair_timing_helper -hold
 
 # Legalize only what the repairs added or resized
