@@ -106,7 +106,12 @@ foreach bank {bank0 bank1} {
   if {$low ne "" && $high ne ""} {
     set low_box [[dict get $srams $low] getBBox]
     set high_box [[dict get $srams $high] getBBox]
-    verdict [expr {[$low_box xMin] == [$high_box xMin] && [$low_box yMax] == [$high_box yMin]}] "$bank stacked, low half below high half"
+    # four rows apart (floorplan.tcl), so the upper half's lowest pin keeps its spacing;
+    # the macro placer snaps the upper half to its own grid, 1.056 um for 1.08
+    set gap [expr {[$high_box yMin] - [$low_box yMax]}]
+    set rows [expr {double($gap) / [[[lindex [$block getRows] 0] getSite] getHeight]}]
+    verdict [expr {[$low_box xMin] == [$high_box xMin] && abs($rows - 4.0) < 0.5}] \
+      "$bank stacked, low half below high half, about four rows apart ([format %.2f $rows] rows)"
   } else {
     verdict 0 "$bank has a low and a high half"
   }

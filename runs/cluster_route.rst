@@ -226,3 +226,78 @@ The picture is route-4 after the clock tree, the last stage that was saved.
 
 .. image:: images/ftx_cluster_route.png
    :width: 600
+
+cluster-route-5
+---------------
+
+The whole cluster was rebuilt from the RTL of the frozen commit on a fresh machine, the
+top beside the partition's second pass (port-route-3, ``runs/port_route.rst``) rather
+than after it, so that both levels route at once: the top was synthesized and placed on
+views written from the partition's placed database, and its tree, global and detailed
+routing ran on interim views written one corner a session from the partition's tree
+database (``make port-views PORT_VIEWS=build/ftx_port/views_cts PORT_VIEW_STAGE=4_cts``,
+clock wires estimated on M5 as in the partition's own tree stage). The abstract of the
+placed partition already covers M1 to M6, and equals the interim one byte for byte, so
+routing saw the partition as it is at the end. The top ran on 6 threads, the partition
+on 8.
+
+Changes against cluster-route-4:
+
+* each partition whose flops come ahead of the top's mean gets buffers in front of its
+  clock pin (``balance_partition_clocks`` in ``flow/ftx_cluster/clock_report.tcl``);
+* setup margin 20 ps and slew margin 20% in repair, as in the partition;
+* fillers only (no decap), and the detailed router stops after pass 12.
+
+With the interim views the partitions' flops came after the top's mean, not ahead of
+it, so no buffer was added::
+
+   clock_report: 7013 top clk_link registers, arrival 463.0 to 628.8 ps, mean 573.2 ps (slow)
+   clock_report: u_port1: 0 buffers ahead of its clock pin, flops +3.5 ps from the top mean (+3.5 before)
+   clock_report: u_port3: 0 buffers ahead of its clock pin, flops +76.6 ps from the top mean (+76.6 before)
+
+The view's insertion delay (329.5 ps slow, 242.3 ps fast) is the tree database's
+estimate; the routed view gives its own, and the ECO stage balances again against it.
+
+Repair after the tree left setup at -37.0 ps (``u_port1/phy_credit``) and hold at
+-7.3 ps with 900 hold buffers. Global routing had no overflow and no antenna violation;
+its repair left setup at -24.0 ps on the DLP east registers and hold at +1.1 ps with
+330 more hold buffers::
+
+   Total          4825497        517571           10.73%             0 /  0 /  0
+   final | 0 | 224 | 2 | 1 | 0 | +0.0% | -24.046 | ... | u_east4.dlp\[27\]$_SDFF_PN0_/D
+   final | 0 | 330 | 0 | +0.0% |   1.081 |   0.000 | u_port1/phy_credit
+
+The worst path after global routing (``make cluster-report-stage`` at 5_1_grt, func,
+slow) starts at the east reset register ``rst_east_n``, which the tree builder put at the
+end of the ungated register tree behind a chain of 21 delay buffers (784 ps after the
+clock port, 210 ps after the top's mean), and crosses 500 um to the east registers of
+both channels::
+
+   0.00    0.00   clock clk_link (rise edge)
+  32.18   47.79 ^ delaybuf_108_clk_link/Y (BUFx8_ASAP7_75t_L)
+  ...
+  24.23  557.24 ^ clkbuf_regs_0_clk_link/Y (BUFx8_ASAP7_75t_L)
+  ...
+   5.25  783.64 ^ rst_east_n$_DFF_P_/CLK (SDFHx4_ASAP7_75t_SL)
+  ...
+                -25.98   slack (VIOLATED)
+
+The ECO stage takes that register's clock from the net up its clock path that leaves
+most setup on both its sides (``flow/ftx_cluster/eco_clocks.tcl``).
+
+Detailed routing on 6 threads converged to no violation in 1 h 31 min (peak 8.0 GB):
+
+==========  ===========
+Pass        Violations
+==========  ===========
+0           10,032
+1           1,000
+2           513
+3           13
+4, 5        1
+6           0
+==========  ===========
+
+Stage times on 6 threads: synthesis 33 s, floorplan 37 s, placement about 15 minutes
+(global placement 12 min 40 s), tree with repair 3 min 18 s, global routing with repair
+21 min 51 s, detailed routing 1 h 31 min, fill and final report 7 min 21 s.

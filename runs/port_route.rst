@@ -261,3 +261,89 @@ buffer on scan_out; three spacing errors; static drop of 0.69% (VDD) and 0.72% (
 against 0.5%, at a clock buffer in the logic column. The rtl check compared the layout
 with the frozen RTL (commit dfe7789) and passed. The scan chains of the routed database
 shift (``make scan-shift-port``: 1,578, 1,579, 1,579 and 1,579 stages).
+
+port-route-3
+------------
+
+The whole partition again from the RTL of the frozen commit, on a fresh machine, with
+the changes that port-route-2's sign-off called for:
+
+* ``shift.sdc`` gives the ACK/NAK and DLP inputs func's 40 ps minimum;
+* the stacked SRAMs stand four rows apart (the upper one's ``rdata[0]`` pin broke M4
+  spacing to the lower one's edge): stacks from 43.776 to 127.776 um and from 128.832 to
+  212.832 um;
+* M5 straps every 2.7 um instead of 5.4 um, against the static drop;
+* setup margin 20 ps, hold margin 9 ps and slew margin 20% in every repair, since
+  port-route-2 lost 24 ps of setup and 52 ps of slew between global routing and
+  extraction;
+* a port buffer at each ``scan_out`` (``flow/lib/scan_stitch.tcl``), kept by the leaf
+  reorder;
+* the detailed router ends after pass 10;
+* an input register more than 80 um from its pin moves to the pin, with the cells
+  between them, before the tree (``flow/ftx_port/input_registers.tcl``).
+
+The last was added after a first tree on this placement, which missed setup by 34.4 ps
+at ``phy_credit_q``: the placer had taken that register to the credit counter's loads
+at the north end, 222 um from its south pin, and the pin's budget leaves about 185 ps
+after the pin. Moved, the register lies at its pin and its output has a full cycle::
+
+   input registers: phy_credit_q$_SDFF_PN0_ and 3 cells moved to phy_credit, 225.6 um away
+   After repair
+   corner  setup WNS  setup TNS   misses   hold WNS   hold TNS   misses
+   slow         19.1        0.0        0        3.0        0.0        0
+   fast         57.8        0.0        0       -9.8      -14.3        2
+   hold HB4xp67_ASAP7_75t_R                       1206
+
+Global routing had no overflow; its setup repair ended at +19.6 ps, but its hold repair
+stopped after 6 buffers at -36.8 ps (``ack_nak_q``), where the tree stage's estimate had
+shown +15.3 ps::
+
+   Total          1685360        519221           30.81%             0 /  0 /  0
+   final | 0 | 443 | 22 | 2 | 14 | +0.1% |  19.603 | ... | phy_data[229]
+   final | 1 |   6 |  0 | +0.7% | -36.758 | -347.112 | ack_nak_q$_SDFF_PN0_/D
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The partition sets no lowest clock layer, so global routing may take clock wires down to
+M2 and M3, whose resistance the tree's M5 estimate does not see; the next run from the
+tree should set ``MIN_CLK_ROUTING_LAYER``. That was left for the routed database's ECO
+here, since it would have cost another detailed route.
+
+Detailed routing on 8 threads ended with no violation in 1 h 59 min (peak 16.6 GB). The
+first passes found more violations than port-route-2 (the M5 straps at half the pitch
+drop twice as many via stacks through M3 and M4):
+
+==========  ===========
+Pass        Violations
+==========  ===========
+0           11,404
+1           1,909
+2           1,509
+3           55
+4           16
+5, 6        11
+7           0
+==========  ===========
+
+The flow's final report on the extracted parasitics, each corner read on its own::
+
+   corner  setup WNS  setup TNS   misses   hold WNS   hold TNS   misses
+   slow         10.0        0.0        0        7.5        0.0        0
+   fast         60.4        0.0        0      -18.0      -88.4       14
+   fast       14 hold endpoints under 0 ps
+              11  from input port  worst   -18.0 ps
+               3  register input   worst    -4.3 ps
+   L     11196 cells   35.3%
+   R     12540 cells   39.6%
+   SL     7970 cells   25.1%
+   31706 cells
+   Design area 10644 um^2 56% utilization.
+   hold HB4xp67_ASAP7_75t_R                       1972
+
+Setup is met at every corner; the worst setup paths are now port inputs (``ack_seq[8]``
++10.0 ps, ``in_data`` into the ingress registers), and the CRC term registers that
+failed in port-route-2 are off the list. Hold misses 14 endpoints at the fast corner,
+for the ECO.
+
+Stage times on 8 threads: synthesis 2 min 44 s, placement about 8 minutes, tree with
+repair 17 min, global routing with repair 18 min 23 s, detailed routing 1 h 59 min, fill
+and final report 6 minutes.

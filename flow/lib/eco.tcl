@@ -85,6 +85,10 @@ if {[file exists $drc_report]} {
 }
 
 set before [net_signatures $block]
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+  dict set placed_before [$inst getName] "[[$inst getMaster] getName] [$inst getLocation]"
+}
 # cells that the level's own edits move, legalized with the repairs' new cells
 set ::eco_movable {}
 
@@ -113,9 +117,13 @@ set ::env(SETUP_SLACK_MARGIN) 0
 repair_timing_helper -hold
 
 # Legalize only what the repairs added or resized
+# Cells that stand as they stood, with the same master, are locked; new, resized and
+# moved ones are legalized.
 set locked 0
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $::eco_movable} {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && $name ni $::eco_movable && [dict exists $placed_before $name]
+      && [dict get $placed_before $name] eq "[[$inst getMaster] getName] [$inst getLocation]"} {
     $inst setPlacementStatus LOCKED
     incr locked
   }
