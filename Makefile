@@ -140,10 +140,15 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: signoff signoff-build signoff-checks
 
+# Each level's ECO variant is its signed-off layout; the top is built on the views of the
+# partition's.
 signoff-build:
 	$(MAKE) port-final
-	$(MAKE) port-views
+	$(MAKE) port-eco
+	$(MAKE) port-views PORT_VARIANT=eco
+	$(MAKE) cluster-views PORT_VARIANT=eco
 	$(MAKE) cluster-final
+	$(MAKE) cluster-eco
 
 signoff-checks:
 	mkdir -p $(SIGNOFF_OUT)

@@ -150,6 +150,26 @@ what followed.
      -
      -
      - ``bench.rst``
+   * - port-route-3
+     - ftx_port
+     - GDS; ECO variant
+     - +10.0
+     - 0
+     - -18.0
+     - 0
+     - 0 (router)
+     - 10,644
+     - ``port_route.rst``
+   * - cluster-route-5
+     - ftx_cluster
+     - GDS; ECO variant
+     - -82.9
+     - -3,398
+     - -40.2
+     - 0
+     - 0 (router)
+     -
+     - ``cluster_route.rst``
 
 Hold is at the fast corner from the clock tree on. The figures of clock-tree and
 global-route rows are the flow's own, with placement or global-route parasitics; the

@@ -256,7 +256,9 @@ it, so no buffer was added::
    clock_report: u_port3: 0 buffers ahead of its clock pin, flops +76.6 ps from the top mean (+76.6 before)
 
 The view's insertion delay (329.5 ps slow, 242.3 ps fast) is the tree database's
-estimate; the routed view gives its own, and the ECO stage balances again against it.
+estimate. The routed partition's view gives 361.5 ps (slow) and 273.2 ps (fast): the
+routed partition's clock is 32 ps slower than its tree database promised, so on the
+routed views every partition's flops come 44 to 114 ps after the top's mean.
 
 Repair after the tree left setup at -37.0 ps (``u_port1/phy_credit``) and hold at
 -7.3 ps with 900 hold buffers. Global routing had no overflow and no antenna violation;
@@ -282,8 +284,8 @@ both channels::
   ...
                 -25.98   slack (VIOLATED)
 
-The ECO stage takes that register's clock from the net up its clock path that leaves
-most setup on both its sides (``flow/ftx_cluster/eco_clocks.tcl``).
+On the extracted parasitics and the routed views that path has +38.7 ps of setup; the
+worst paths move to the DLP inputs (below).
 
 Detailed routing on 6 threads converged to no violation in 1 h 31 min (peak 8.0 GB):
 
@@ -298,6 +300,6 @@ Pass        Violations
 6           0
 ==========  ===========
 
-Stage times on 6 threads: synthesis 33 s, floorplan 37 s, placement about 15 minutes
+Stage times on 6 threads: synthesis 33 s, floorplan 37 s, placement about 16 minutes
 (global placement 12 min 40 s), tree with repair 3 min 18 s, global routing with repair
 21 min 51 s, detailed routing 1 h 31 min, fill and final report 7 min 21 s.
