@@ -707,7 +707,12 @@ Inside a partition
 The partition follows the data flow from north to south. The ingress and packer lie
 in the north band under the fabric pins. Bank 0's two SRAMs (16.72 x 84 um each) are
 stacked on the west edge and mirrored so that their pins face east, and bank 1's are
-stacked on the east edge with their pins facing west. The tracker, arbiter and the
+stacked on the east edge with their pins facing west; the two SRAMs of a stack stand
+four rows apart, so that the upper one's lowest pin keeps M4 spacing to the lower one's
+edge. Input registers more than 80 um from their pin (the PHY credit register, whose
+loads sit in the north band) are moved to the pin before the clock tree, so that the pin's
+budget is spent at the pin and the register's output has the whole cycle to cross. The
+tracker, arbiter and the
 ring's registers sit between the stacks, in a centre column 75 - 2 x 16.72 = 41.6 um
 wide. The stamp fills the south band beside the DLP pins, and the output registers
 stand in rows along the south pins.
@@ -779,8 +784,8 @@ Power
 =====
 
 Power comes down from M8 and M9 straps over the whole die, through M7, to each
-partition's M6 strap pins. A partition has M1/M2 rails and M5/M6 straps, with M5
-straps across the SRAMs' M4 supply pins. Feed points are modelled as the footprints of
+partition's M6 strap pins. A partition has M1/M2 rails and M5/M6 straps (M5 every
+2.7 um, M6 every 5.4 um), with M5 straps across the SRAMs' M4 supply pins. Feed points are modelled as the footprints of
 the chip's bumps on M9, at most 50 um apart on each rail. Over the die that is a grid
 of at least 13 x 6 per rail (640/50 = 12.8 and 258/50 = 5.2, rounded up).
 

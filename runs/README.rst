@@ -179,25 +179,27 @@ Time and memory of a full build
 -------------------------------
 
 ``make signoff`` builds both levels and signs them off in one piece; it has not yet run
-whole from a clean checkout. This pass ran its stages one by one on 15 cores shared with
-other runs, the partition on 8 threads and the top on 4. The partition's stages
-(port-route-2, from the flow's logs):
+whole from a clean checkout. In the second pass (port-route-3 and cluster-route-5) every
+stage ran from an empty build folder on a fresh machine, the partition on 8 threads and
+the top on 6 beside it (the top on interim views from the partition's tree database),
+from the flow's logs:
 
-===================  ===========  ============
-Stage                Elapsed      Peak memory
-===================  ===========  ============
-synthesis            2 min 4 s    0.2 GB
-floorplan            about 1 min  0.9 GB
-placement            about 8 min  1.3 GB
-clock tree, repair   7 min        1.2 GB
-global route         10 min       1.8 GB
-detailed route       2 h 13 min   16.2 GB
-fill, final report   4 min        2.3 GB
-views, one a corner  2 min
-``signoff run``      23 min (-j 8)
-===================  ===========  ============
+=========================  ===============  ===============
+Stage                      ftx_port         ftx_cluster
+=========================  ===============  ===============
+synthesis                  2 min 44 s       33 s
+floorplan                  about 1 min      37 s
+placement                  about 8 min      about 16 min
+clock tree, repair         17 min           3 min 18 s
+global route, repair       18 min 23 s      21 min 51 s
+detailed route             1 h 59 min       1 h 31 min
+peak memory (router)       16.6 GB          8.0 GB
+fill, final report         6 min            7 min 21 s
+views, one a corner        about 3 min
+``signoff run``            31 min (-j 8)    see ``signoff.csv``
+=========================  ===============  ===============
 
-The top took 48 minutes from synthesis through global routing (cluster-route-4); its
-detailed routing did not finish. A full ``make signoff`` is therefore at least three
-hours on this machine, most of it in the partition's detailed routing, and needs about
-16 GB at its peak.
+From an empty folder to both sign-off runs took about 5 hours of wall time, most of it
+in the two detailed routes, which ran at once. Run one after the other, as ``make
+signoff`` does, the stages above add up to about 6 h 30 min (sign-off included), and the
+peak is the partition's router, about 17 GB.

@@ -303,3 +303,60 @@ Pass        Violations
 Stage times on 6 threads: synthesis 33 s, floorplan 37 s, placement about 16 minutes
 (global placement 12 min 40 s), tree with repair 3 min 18 s, global routing with repair
 21 min 51 s, detailed routing 1 h 31 min, fill and final report 7 min 21 s.
+
+The flow's fill and final report then ran with the interim views still in place; the
+partition's routed views (written from port-route-3's routed database, one corner a
+session) replaced them for everything after. On those views the top's routed database
+reads, from ``make cluster-report-stage`` at 6_final (func, slow)::
+
+   worst slack max -82.88
+   worst slack min -8.43
+   u_east0.dlp[7]$_SDFF_PN0_/D (SDFHx3_ASAP7_75t_SL) 1435.83 1518.71  -82.88 (VIOLATED)
+   u_cfg_link.read_hold[31]$_DFF_P_/D (SDFHx2_ASAP7_75t_L)  836.51  828.08   -8.43 (VIOLATED)
+
+   Startpoint: rx_p0_dlp[7] (input port clocked by clk_link)
+                           751.74  751.74   clock network delay (propagated)
+                           365.00 1116.74 v input external delay
+        1    2.10   18.29    4.43 1121.17 v rx_p0_dlp[7] (in)
+        1    0.86   36.30  108.62 1229.79 v hold15285/Y (HB4xp67_ASAP7_75t_R)
+
+The worst setup paths are the DLP inputs into the east registers, through hold delay
+cells that the fast corner asked for; the east registers hang on their own clock
+buffers, apart from the mean that the input budgets count from.
+
+ECO
+~~~
+
+``make cluster-eco`` on the routed top with the routed views: the repairs took setup
+from -84.5 ps to -14.5 ps (247 cells resized, 15 slew buffers) and hold at the fast
+corner from -40.2 ps to -13.9 ps (305 hold buffers), with global-route estimates on the
+nets they touched, and left 1,038 nets to route again::
+
+   eco: routed run
+   corner  setup WNS  setup TNS   misses   hold WNS   hold TNS   misses
+   slow        -84.5    -3596.4      127       -8.4      -26.4        6
+   fast        148.2        0.0        0      -40.2     -580.0       34
+   final | 0 | 247 | 0 | 0 | 0 | +0.0% | -14.505 | ... | u_port1/phy_credit
+   final | 0 | 305 | 0 | +0.0% | -13.924 | -41.116 | u_port2/phy_credit
+   eco: 1038 nets to route again
+
+Its detailed routing went over the whole top again (80% of pass 0 after 24 minutes,
+1,275 violations) and was stopped for time, so the top's sign-off is of the flow's own
+routed database. Two edits tried ahead of the repairs were dropped: moving the east
+reset register to an earlier clock (on the extracted parasitics its worst output path
+has +38.7 ps, and every earlier tap broke its hold), and moving each partition's clock
+pin up the top's tree towards the mean, which loaded the tree builder's delay chain and
+moved the top's mean from 571 to 667 ps (arrivals 552 to 891 ps).
+
+Flat timing and the top's own checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make checks`` on the routed databases of both levels: the partition's four chains
+shift (1,578, 1,579, 1,579, 1,579 stages) with all four SRAM chip enables low at every
+edge, the top's 35 chains shift, and the four-state run has no unknown control output.
+
+``make flat-timing`` (both netlists, each partition copy's SPEF by ``-path``, 286,118
+leaf cells), func, slow corner::
+
+   FAIL  worst setup slack -162.9 ps
+   FAIL  worst hold slack -26.8 ps

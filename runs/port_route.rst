@@ -347,3 +347,28 @@ for the ECO.
 Stage times on 8 threads: synthesis 2 min 44 s, placement about 8 minutes, tree with
 repair 17 min, global routing with repair 18 min 23 s, detailed routing 1 h 59 min, fill
 and final report 6 minutes.
+
+ECO on the routed partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make port-eco`` (``flow/lib/eco.tcl``) read the routed database with its extracted
+parasitics at each corner, repaired slew, setup and hold, legalized only the new and
+resized cells, and took the wires off the 312 nets whose pins changed::
+
+   eco: routed run
+   corner  setup WNS  setup TNS   misses   hold WNS   hold TNS   misses
+   slow         10.0        0.0        0        7.5        0.0        0
+   fast         60.4        0.0        0      -18.0      -88.4       14
+   [INFO RSZ-0038] Inserted 29 buffers in 25 nets.
+   [INFO RSZ-0046] Found 118 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 119 hold buffers.
+   eco: 312 nets to route again
+
+Its first try stopped at the legality check, since the repairs' new cells had been
+locked with the rest; the script now locks only cells that stand as they stood. The
+detailed router then treated the whole partition again: pass 0 took 25 minutes and left
+1,193 violations, pass 1 another 25 minutes and 567, on a machine shared with the top's
+ECO and a CI run. It was stopped there for time, so the partition's sign-off below is
+of the routed database before the ECO (variant ``base``), and ``signoff/ftx_port.toml``
+names it. The ECO's router needs the routed run's guides, or a smaller window, before
+it can serve as the last stage.

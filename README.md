@@ -8,37 +8,41 @@ SRAMs until the link partner acknowledges it, replays individually NAKed flits, 
 stamps the DLP and a CRC-64 on every flit on its way to the PHY. The top holds the
 fabric retiming slices, the ACK/NAK and DLP registers, and the APB register block.
 
-The design is not signed off. The partition `ftx_port` has been taken to GDS (run
-port-route-2) and through a full `signoff run`; the top has been built through global
-routing (cluster-route-4), and its detailed routing, GDS and sign-off are still to run.
-What fails is listed with its figure in `signoff/pending`.
+The design is not signed off. Both levels were rebuilt from the frozen RTL to GDS in
+runs port-route-3 and cluster-route-5, each routed to no detailed-routing violation, and
+each went through a full `signoff run`. What fails is listed with its figure in
+`signoff/pending`; the closing items are hold on the partition's ACK/NAK inputs and the
+top's DLP and ACK/NAK trunks, the clock arrival spread over the partition's port
+registers, and the top's setup on the DLP inputs (details under Open items).
 
-![ftx_cluster after the clock tree](runs/images/ftx_cluster_route.png)
+![ftx_cluster routed](runs/images/ftx_cluster_route.png)
 
-The cluster after its clock tree (run cluster-route-4): the eight partitions in a row,
-port 0 at the west, the fabric slices and the ACK/NAK trunk in the north channel, the PHY
-port buffers and the DLP trunk in the south channel. The routed partition is pictured in
+The routed cluster (run cluster-route-5), drawn by `flow/lib/layout_image.tcl`, which
+at this scale shows the outlines, the partitions' supply straps and the pins: the eight
+partitions in a row, port 0 at the west; the fabric slices and the ACK/NAK trunk lie in
+the north channel, the PHY port buffers and the DLP trunk in the south channel. The
+routed partition, with its four SRAMs in two stacks, is in
 `runs/images/ftx_port_route.png`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_link | 909 ps | ftx_port: setup -23.1 ps (13 endpoints) func slow, hold -1.2 ps func fast and -22.1 ps on the ACK/NAK inputs in shift fast (sign-off, extracted); ftx_cluster after global route: setup -78.3 ps (TNS -5,784 ps) func slow, hold -3.1 ps shift fast | port-route-2, cluster-route-4 |
+| clk_link | 909 ps | ftx_port (sign-off, extracted): setup met at every corner, worst +19.2 ps; hold -26.6 ps func fast on 14 ACK/NAK input registers and -2.4 ps at phy_credit_q func slow. ftx_cluster (sign-off on the routed partition views): setup -82.9 ps func slow (124 endpoints, DLP inputs into the east registers), hold -40.2 ps func fast (33 endpoints, ACK/NAK trunk into the partitions) | port-route-3, cluster-route-5 |
 | flit rate, slowest port | at least 281.6 Gb/s | 281.63 Gb/s | bench-4, `test=workload` |
 | NAK to first replayed beat | at most 8 cycles | 7 from an open boundary, 14 at the worst phase | bench-4, `test=nak` |
-| cells per partition | about 22,000 (ceiling 44,000) | 30,193 routed, with 1,090 hold delay cells and about 2,800 repair buffers | port-route-2 |
-| cells at the top | about 13,000 (ceiling 26,000) | 31,627 after global route, 10,722 of them buffers | cluster-route-4 |
-| whole cluster | about 190,000 placed cells | 273,171 (each partition copy counted) | port-route-2, cluster-route-4 |
-| SLVT share | at most 35% of cells | 24.7% partition, 26.5% top, 24.9% whole cluster | port-route-2, cluster-route-4 (`make targets`) |
-| partition utilization | 52% at start | 51.6% at start, 55.1% after global route | port-route-2 |
-| outline | about 2.5:1, long edge south | 681.102 x 268.380 um (2.54:1); partition 80.352 x 245.700 um | cluster-route-4 |
-| top channels | at most 12 um | north 11.88 um, south 10.80 um, gaps 4.32 um, ends about 4 um | cluster-route-4 |
-| scan | four chains per partition, two `clk_link` and one `clk_apb` chain at the top | 1,578/1,579/1,579/1,579 per partition; 3,508 and 3,505 (`clk_link`), 167 (`clk_apb`); all shift | port-route-2, cluster-route-4 (`make checks`) |
-| mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 20 of 20; partition 30 of 30 and 20 of 20 | bench-4 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | bench-4 |
-| no unknown control output after reset | four-state run | none unknown over 7,405 cycles | `make xcheck` |
-| sign-off | SIGNOFF PASS at both levels | ftx_port: 23 checks pass (design, bench, coverage, mutants, gatesim, equiv, rtl, crossings, clocks, DRC, LVS and more); routing, IR drop, slack and electrical fail, 14 items listed in `signoff/pending`. ftx_cluster: early run on its globally routed database passes (5 checks); no routed top yet | port-route-2 (`signoff run`), cluster-route-4 (`--early`) |
+| cells per partition | about 22,000 (ceiling 44,000) | 31,706 routed, with 1,972 hold delay cells | port-route-3 |
+| cells at the top | about 13,000 (ceiling 26,000) | 32,438 routed, 11,532 of them buffers | cluster-route-5 |
+| whole cluster | about 190,000 placed cells | 286,118 leaf cells in the flat netlist (each partition copy counted) | port-route-3, cluster-route-5 (`make flat-timing`) |
+| SLVT share | at most 35% of cells | 25.1% partition (flow report); top and cluster in `make targets` | port-route-3, cluster-route-5 |
+| partition utilization | 52% at start | 51.7% at start, 56% routed | port-route-3 |
+| outline | about 2.5:1, long edge south | 681.102 x 268.380 um (2.54:1); partition 80.352 x 245.700 um | cluster-route-5 |
+| top channels | at most 12 um | north 11.88 um, south 10.80 um, gaps 4.32 um | cluster-route-5 |
+| scan | four chains per partition, two `clk_link` and one `clk_apb` chain at the top | 1,578/1,579/1,579/1,579 per partition, every SRAM chip enable low through the shift; top chains shift; all on the routed databases | port-route-3, cluster-route-5 (`make checks`) |
+| mutants | 85% of 30, 70% of 20 in control | pass at both levels (sign-off `mutants`) | port-route-3, cluster-route-5 sign-off |
+| coverage | 90% of lines and branches | pass at both levels (sign-off `coverage`) | port-route-3, cluster-route-5 sign-off |
+| no unknown control output after reset | four-state run | none unknown | `make xcheck` |
+| sign-off | SIGNOFF PASS at both levels | ftx_port: 22 checks pass, routing, IR drop and DRC among them; slack (hold), clocks (port register skew) and electrical (one slew) fail, with rows in `signoff/pending`. ftx_cluster: see `runs/signoff.csv` and `signoff/pending` | port-route-3, cluster-route-5 (`signoff run --record`) |
 
 The runs and their records are in `runs/` (table in `runs/README.rst`). What is not met
 yet stands in `signoff/pending`, a row each with its figure.
@@ -58,7 +62,9 @@ It runs the reference model's self-test, signoff's lock, design, bench, coverage
 mutant checks at both levels, the four-state run and its bad input, and beside them the
 partition's flow through placement with the floorplan and placement checks, a scan shift
 through its four chains (and its bad input), and signoff's early run of each level (the
-partition on its placed database, the top on its synthesized netlist). A clean checkout took 33 minutes on 15 cores while other runs shared the machine.
+partition on its placed database, the top on its synthesized netlist), and the SRAM
+chip-enable check's bad input. A clean checkout took 40 minutes on 15 cores while two
+routing runs shared the machine.
 
 Other targets:
 
@@ -66,7 +72,8 @@ Other targets:
 |---|---|
 | `make signoff` | every level from the RTL to GDS, `signoff run` of both levels, and the checks below; outside CI (time and peak memory in `runs/README.rst`) |
 | `make port-place`, `port-cts`, `port-route`, `port-final`, `port-views` | the partition stage by stage, and its LEF and one Liberty view per corner |
-| `make cluster-place`, `cluster-cts`, `cluster-route`, `cluster-final` | the top stage by stage, on its copy of the partition views (`make cluster-views`) |
+| `make cluster-place`, `cluster-cts`, `cluster-grt`, `cluster-drt`, `cluster-final` | the top stage by stage, on its copy of the partition views (`make cluster-views`; `PORT_VIEW_STAGE=4_cts` with its own `PORT_VIEWS` writes interim views from the partition's tree) |
+| `make port-eco`, `make cluster-eco` | repairs on the extracted routed database and a reroute of the changed nets, in the flow variant `eco` (not yet run to its end) |
 | `make port-check`, `make cluster-check` | floorplan and placement checks of each level |
 | `make checks` | scan shift through every chain of both levels, and the four-state run (`checks/README.rst`) |
 | `make flat-timing`, `make targets` | flat timing across the hierarchy in sta, and the targets that signoff does not measure |
@@ -77,7 +84,7 @@ Other targets:
 Tools: the machine's `signoff` command is the project's sign-off, and only SIGNOFF PASS
 is signed off. The flow uses OpenROAD and the OpenROAD flow scripts (`$FLOW_HOME`) with
 the ASAP7 platform, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and
-Python 3.
+Python 3; the layout pictures need `xvfb-run` (Debian package `xvfb`).
 
 ## Documents
 
@@ -89,30 +96,37 @@ Python 3.
 
 ## Open items
 
-- The top's detailed routing, fill, extraction, merged GDS and full sign-off: cluster-route-4
-  stopped in the router's first pass (35 minutes on 4 threads), and was built on interim
-  partition views from the partition's clock-tree database. It must be rebuilt from the
-  clock tree on the routed views now in `build/ftx_cluster_views` (`make cluster-views`).
-- The top's setup after global routing, -78.3 ps: the PHY credit inputs of ports 0, 1, 6
-  and 7 and the far end of the DLP trunk, in partitions whose clock pins come 2 to 78 ps
-  ahead of the top's mean; the east reset flop drives both channels' east registers.
-- Flat timing across the hierarchy (`make flat-timing`) has run only on the clock-tree
-  databases of both levels with estimated parasitics: setup -251 ps and hold -190 ps in
-  func, with the partition's hold 42.8 ps worse than alone. It needs both routed levels.
-- The partition's sign-off failures listed in `signoff/pending` (setup -23.1 ps on the
-  stamp's CRC terms, hold on the ACK/NAK inputs in shift mode, whose minimum input delay
-  shift.sdc still gives as 0 where func.sdc now asks 40 ps, slew on 19 pins, no port
-  buffer on scan_out, three routing spacing errors, and those the record names). They
-  are for a scripted ECO on the routed database.
-- The detailed router stalled at three spacing errors for over an hour; the next run
-  should stop it (`DETAILED_ROUTE_END_ITERATION`) and mend them by ECO.
-- The SRAM wrapper's chip-enable rule during shift (design review M11) is not tested by
-  the scan shift simulation, which ties the SRAM outputs low.
+Each failing sign-off item has its row in `signoff/pending`. Beyond those:
+
+- Hold on the partition's ACK/NAK inputs (-26.6 ps at the fast corner) and the spread of
+  its port registers' clock arrival (66.8 ps against 45.45 ps): the port-register step of
+  the tree (`flow/ftx_port/port_registers.tcl`) left the ACK/NAK group on a late leaf, and
+  hold repair after global routing stopped after 6 buffers. The partition sets no lowest
+  clock routing layer, so its clock wires may run on M2 and M3: its routed insertion
+  delay came out 32 ps longer than the tree stage's estimate.
+- The ECO stage (`make port-eco`, `make cluster-eco`, `flow/lib/eco.tcl`) repairs on the
+  extracted routed database and reroutes the changed nets, but its detailed routing went
+  over the whole block (the partition: 1,193 violations after a 25-minute first pass,
+  567 after the second) and was stopped for time at both levels. Its repairs alone took
+  the top's setup from -84.5 ps to -14.5 ps and its hold from -40.2 ps to -13.9 ps
+  (global-route estimates). Sign-off is of the flow's own routed databases (variant
+  `base`).
+- The top's setup on the DLP inputs (-82.9 ps, `rx_pN_dlp` into the east registers, with
+  hold buffers on the path) and hold on the ACK/NAK trunk into the partitions (-40.2 ps):
+  the top's tree was balanced against interim partition views from the partition's tree
+  database (insertion 329.5 ps slow), and on the routed views (361.5 ps) every
+  partition's flops come 44 to 114 ps after the top's mean.
+- The top was routed on the interim abstract, whose obstructions start 0.563 um further
+  east than the routed partition's; no top wire lies in that strip (checked on the top's
+  DEF), but sign-off's `macros` check compares the abstracts and fails.
+- Flat timing across the hierarchy (`make flat-timing`, routed levels, func slow): setup
+  -162.9 ps, hold -26.8 ps; the full figures are in `runs/cluster_route.rst`.
 - One mutant survives at the top: the slice's ready register in its occupancy sum, which
   only makes ready rise a cycle later after back-pressure, a timing the specification
   leaves free.
-- Cell counts are over the plan's estimates (partition 30,193 against 22,000, top 31,627
-  against 13,000, whole cluster 273,171 against about 190,000).
+- Cell counts are over the plan's estimates (partition 31,706 against 22,000, top 32,438
+  against 13,000, whole cluster 286,118 against about 190,000).
 - `make signoff` has not been run from a clean checkout in one piece; its stages were run
-  one by one in this pass (times in `runs/README.rst`).
+  one by one in this pass, with the top beside the partition (times in
+  `runs/README.rst`).
 - The late kit update (ECO) has not been started.
