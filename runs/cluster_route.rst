@@ -356,7 +356,20 @@ shift (1,578, 1,579, 1,579, 1,579 stages) with all four SRAM chip enables low at
 edge, the top's 35 chains shift, and the four-state run has no unknown control output.
 
 ``make flat-timing`` (both netlists, each partition copy's SPEF by ``-path``, 286,118
-leaf cells), func, slow corner::
+leaf cells, each mode and corner in a session of its own):
 
-   FAIL  worst setup slack -162.9 ps
-   FAIL  worst hold slack -26.8 ps
+=====  ======  ============  ===========  =================================
+mode   corner  worst setup   worst hold   hold inside the partition copies
+=====  ======  ============  ===========  =================================
+func   slow    -162.9 ps     -26.8 ps     +23.6 ps
+func   fast    +134.7 ps     -49.4 ps     -9.7 ps at worst (-3.3 to -9.7)
+shift  slow    +360.6 ps     -25.6 ps     +23.6 ps
+shift  fast    +597.7 ps     -49.4 ps     -9.7 ps
+=====  ======  ============  ===========  =================================
+
+The summary compares hold inside the copies with the partition's own final report
+(``flow/ftx_port/report_final.tcl``): +23.6 ps flat against +7.5 ps alone at the slow
+corner, -9.7 ps flat against -18.0 ps alone at the fast one. Flat timing reads the
+partition's ACK/NAK inputs better than the partition alone, because the top's trunk
+delays stand where the partition's budget assumes its 40 ps minimum. All four runs fail
+on the top's own misses.

@@ -34,7 +34,7 @@ routed partition, with its four SRAMs in two stacks, is in
 | cells per partition | about 22,000 (ceiling 44,000) | 31,706 routed, with 1,972 hold delay cells | port-route-3 |
 | cells at the top | about 13,000 (ceiling 26,000) | 32,438 routed, 11,532 of them buffers | cluster-route-5 |
 | whole cluster | about 190,000 placed cells | 286,118 leaf cells in the flat netlist (each partition copy counted) | port-route-3, cluster-route-5 (`make flat-timing`) |
-| SLVT share | at most 35% of cells | 25.1% partition (flow report); top and cluster in `make targets` | port-route-3, cluster-route-5 |
+| SLVT share | at most 35% of cells | 25.1% partition, 26.2% top, 25.3% whole cluster | port-route-3, cluster-route-5 (`make targets`) |
 | partition utilization | 52% at start | 51.7% at start, 56% routed | port-route-3 |
 | outline | about 2.5:1, long edge south | 681.102 x 268.380 um (2.54:1); partition 80.352 x 245.700 um | cluster-route-5 |
 | top channels | at most 12 um | north 11.88 um, south 10.80 um, gaps 4.32 um | cluster-route-5 |
@@ -119,8 +119,9 @@ Each failing sign-off item has its row in `signoff/pending`. Beyond those:
 - The top was routed on the interim abstract, whose obstructions start 0.563 um further
   east than the routed partition's; no top wire lies in that strip (checked on the top's
   DEF), but sign-off's `macros` check compares the abstracts and fails.
-- Flat timing across the hierarchy (`make flat-timing`, routed levels, func slow): setup
-  -162.9 ps, hold -26.8 ps; the full figures are in `runs/cluster_route.rst`.
+- Flat timing across the hierarchy (`make flat-timing`, routed levels): setup -162.9 ps
+  (func, slow) and hold -49.4 ps (fast); hold inside the partition copies -9.7 ps at
+  worst, against -18.0 ps in the partition's own final report (`runs/cluster_route.rst`).
 - One mutant survives at the top: the slice's ready register in its occupancy sum, which
   only makes ready rise a cycle later after back-pressure, a timing the specification
   leaves free.
