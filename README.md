@@ -122,9 +122,17 @@ Each failing sign-off item has its row in `signoff/pending`. Beyond those:
 - Flat timing across the hierarchy (`make flat-timing`, routed levels): setup -162.9 ps
   (func, slow) and hold -49.4 ps (fast); hold inside the partition copies -9.7 ps at
   worst, against -18.0 ps in the partition's own final report (`runs/cluster_route.rst`).
-- One mutant survives at the top: the slice's ready register in its occupancy sum, which
-  only makes ready rise a cycle later after back-pressure, a timing the specification
-  leaves free.
+- Clock-arrival targets (`make targets`, routed levels, slow corner): the partitions'
+  clock pins lie within 52.9 ps of their mean (target 35 ps), and the top's port
+  registers within 125.6 ps of the flat mean (target 105 ps); the partitions' own port
+  registers meet theirs (8.2 ps and 56.9 ps). The top's insertion delay is 374.7 ps
+  against the 160 ps that the OCV share of the budget assumed.
+- Two mutants survive at the top's sign-off run (the check passes its thresholds): the
+  slice's ready register in its occupancy sum, which only makes ready rise a cycle later
+  after back-pressure, a timing the specification leaves free; and, new in this draw, a
+  constant bit inverted in the packer's start-DW FIFO write
+  (`fifo_sop_dw[3*start+:3] <= 3'(dw)`, port 4), which the bench does not yet catch. It
+  needs a better test.
 - Cell counts are over the plan's estimates (partition 31,706 against 22,000, top 32,438
   against 13,000, whole cluster 286,118 against about 190,000).
 - `make signoff` has not been run from a clean checkout in one piece; its stages were run
