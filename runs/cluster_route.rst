@@ -373,3 +373,53 @@ corner, -9.7 ps flat against -18.0 ps alone at the fast one. Flat timing reads t
 partition's ACK/NAK inputs better than the partition alone, because the top's trunk
 delays stand where the partition's budget assumes its 40 ps minimum. All four runs fail
 on the top's own misses.
+
+Sign-off
+~~~~~~~~
+
+``signoff run -j 7 signoff/ftx_cluster.toml --record`` on the flow's routed top (variant
+``base``) with the partition's routed views, beside the partition's own run. At landing
+its DRC, which the deck runs in 373 windows over the die, had finished 90 windows after
+an hour, and ``levels`` waits on it, so the run had not ended and wrote no row to
+``signoff.csv``. Its lines so far::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 69 s
+   PASS  structure    7 of 7 items passed, 102 s
+   PASS  design       14 of 14 items passed, 123 s
+   PASS  parasitics   3 of 3 items passed, 246 s
+   PASS  electrical   13 of 13 items passed, 250 s
+   PASS  corners      11 of 11 items passed, 255 s
+   FAIL  slack        23 of 30 items passed, 257 s
+   PASS  placement    4 of 4 items passed, 259 s
+   PASS  grid         7 of 7 items passed, 314 s
+   PASS  equiv        6 of 6 items passed, 914 s
+   FAIL  crossings    5 of 6 items passed, 987 s
+   FAIL  macros       6 of 7 items passed, 1091 s
+   PASS  rtl          6 of 6 items passed, 1103 s
+   PASS  routing      6 of 6 items passed, 1233 s
+   PASS  coverage     3 of 3 items passed, 1496 s
+   PASS  bench        16 of 16 items passed, 1533 s
+   PASS  power        4 of 4 items passed, 1557 s
+   PASS  gatesim      24 of 24 items passed, 1633 s
+   PASS  lvs          7 of 7 items passed, 1890 s
+   FAIL  ir           0 of 2 items passed, 1951 s
+   PASS  exceptions   3 of 3 items passed, 2449 s
+   FAIL  clocks       11 of 16 items passed, 2451 s
+   PASS  constrained  19 of 19 items passed, 2452 s
+   PASS  sdc          21 of 21 items passed, 2470 s
+   PASS  mutants      2 of 2 items passed, 3373 s
+           fail setup/func/SS: -0.082882 ns (at least 0), rx_p0_dlp[7] to u_east0.dlp[7]$_SDFF_PN0_/D; 124 of 17076 endpoints miss
+           fail hold/func/FF: -0.040217 ns (at least 0), u_east6.ack_seq[4]$_DFF_P_/QN to u_port6/ack_seq[4]; 33 of 16972 endpoints miss
+           fail lef/ftx_port: 12 differences from the LEF that the layout was made with: the obstructions on LVTN, ...
+           fail drop/VDD: 536.94 % (at most 2), 3.76e+03 mV at u_east0.ack_valid$_SDFF_PN0_ (679.725, 257.04)
+           fail drop/VSS: 2.5643 % (at most 2), 17.9 mV at u_east0.ack_seq[6]$_DFF_P_ (679.725, 257.85)
+           fail port_skew/func/SS/clk_link: 0.15792 ns (at most 0.04545), u_east1.ack_seq[8]$_DFF_P_/CLK at 0.5498, mean 0.7077
+           fail slew/func/TT: 108.3 ps (at most 60), u_cfg_link.u_down_sync.stage1$_DFF_P_/CLK; 47 of 7180 pins over
+           note: survivor 21 (all): rtl/ftx_fabric_slice.sv:74: u_slice7.ready_q stuck at 1 ...
+           note: survivor 109 (control): rtl/ftx_packer.sv:48: bit 0 of a constant inverted in 'fifo_sop_dw[3*start+:3] <= 3'(dw)' ...
+
+The crossings failure was the configuration's: an entry for shift mode, which sign-off
+does not search. With it removed, ``signoff run --only crossings`` passes (5 of 5 items,
+101 s). Every other failing item is a row of ``signoff/pending``. DRC and ``levels`` of
+the top are still to be read; ``levels`` cannot pass while the partition's run fails.
