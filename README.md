@@ -9,8 +9,9 @@ stamps the DLP and a CRC-64 on every flit on its way to the PHY. The top holds t
 fabric retiming slices, the ACK/NAK and DLP registers, and the APB register block.
 
 The design is not signed off. Both levels were rebuilt from the frozen RTL to GDS in
-runs port-route-3 and cluster-route-5, each routed to no detailed-routing violation, and
-each went through a full `signoff run`. What fails is listed with its figure in
+runs port-route-3 and cluster-route-5, each routed to no detailed-routing violation. The
+partition went through a full `signoff run`; the top's run gave every check but DRC and
+`levels`, which were still running when this pass landed. What fails is listed with its figure in
 `signoff/pending`; the closing items are hold on the partition's ACK/NAK inputs and the
 top's DLP and ACK/NAK trunks, the clock arrival spread over the partition's port
 registers, and the top's setup on the DLP inputs (details under Open items).
