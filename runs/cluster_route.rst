@@ -378,10 +378,10 @@ Sign-off
 ~~~~~~~~
 
 ``signoff run -j 7 signoff/ftx_cluster.toml --record`` on the flow's routed top (variant
-``base``) with the partition's routed views, beside the partition's own run. At landing
-its DRC, which the deck runs in 373 windows over the die, had finished 90 windows after
-an hour, and ``levels`` waits on it, so the run had not ended and wrote no row to
-``signoff.csv``. Its lines so far::
+``base``) with the partition's routed views, beside the partition's own run. Its DRC,
+which the deck runs in 373 windows over the die, had finished 90 windows after an hour,
+and ``levels`` waits on it; the run was stopped there to land this pass, so it wrote no
+row to ``signoff.csv``. Its lines so far::
 
    PASS  lock         2 of 2 items passed, 0 s
    PASS  size         2 of 2 items passed, 69 s

@@ -11,7 +11,7 @@ fabric retiming slices, the ACK/NAK and DLP registers, and the APB register bloc
 The design is not signed off. Both levels were rebuilt from the frozen RTL to GDS in
 runs port-route-3 and cluster-route-5, each routed to no detailed-routing violation. The
 partition went through a full `signoff run`; the top's run gave every check but DRC and
-`levels`, which were still running when this pass landed. What fails is listed with its figure in
+`levels`, and was stopped unfinished in its DRC (90 of 373 windows in an hour). What fails is listed with its figure in
 `signoff/pending`; the closing items are hold on the partition's ACK/NAK inputs and the
 top's DLP and ACK/NAK trunks, the clock arrival spread over the partition's port
 registers, and the top's setup on the DLP inputs (details under Open items).
@@ -43,7 +43,7 @@ routed partition, with its four SRAMs in two stacks, is in
 | mutants | 85% of 30, 70% of 20 in control | pass at both levels (sign-off `mutants`) | port-route-3, cluster-route-5 sign-off |
 | coverage | 90% of lines and branches | pass at both levels (sign-off `coverage`) | port-route-3, cluster-route-5 sign-off |
 | no unknown control output after reset | four-state run | none unknown | `make xcheck` |
-| sign-off | SIGNOFF PASS at both levels | ftx_port: 22 checks pass, routing, IR drop and DRC among them; slack (hold), clocks (port register skew) and electrical (one slew) fail, with rows in `signoff/pending`. ftx_cluster: 21 checks pass (equiv, rtl, routing, LVS, gatesim, bench, coverage, mutants, electrical and more); slack, macros (interim abstract), IR drop and clocks fail, rows in `signoff/pending`; its DRC (373 windows) and `levels` were still running at landing, so the run is not in `runs/signoff.csv` (lines in `runs/cluster_route.rst`) | port-route-3, cluster-route-5 (`signoff run --record`) |
+| sign-off | SIGNOFF PASS at both levels | ftx_port: 22 checks pass, routing, IR drop and DRC among them; slack (hold), clocks (port register skew) and electrical (one slew) fail, with rows in `signoff/pending`. ftx_cluster: 21 checks pass (equiv, rtl, routing, LVS, gatesim, bench, coverage, mutants, electrical and more); slack, macros (interim abstract), IR drop and clocks fail, rows in `signoff/pending`; its DRC (373 windows) and `levels` were stopped unfinished at landing, so the run is not in `runs/signoff.csv` (lines in `runs/cluster_route.rst`) | port-route-3, cluster-route-5 (`signoff run --record`) |
 
 The runs and their records are in `runs/` (table in `runs/README.rst`). What is not met
 yet stands in `signoff/pending`, a row each with its figure.
@@ -135,7 +135,7 @@ Each failing sign-off item has its row in `signoff/pending`. Beyond those:
   (`fifo_sop_dw[3*start+:3] <= 3'(dw)`, port 4), which the bench does not yet catch. It
   needs a better test.
 - The top's DRC and `levels` checks have not been read: the deck runs in 373 windows
-  over the top's die, and had finished 90 in an hour when this pass landed.
+  over the top's die, and had finished 90 in an hour when the run was stopped.
 - Cell counts are over the plan's estimates (partition 31,706 against 22,000, top 32,438
   against 13,000, whole cluster 286,118 against about 190,000).
 - `make signoff` has not been run from a clean checkout in one piece; its stages were run
