@@ -71,7 +71,8 @@ export HOLD_SLACK_MARGIN = 9
 # +0.9 at global route, -23.1 extracted, on the CRC term registers)
 export SETUP_SLACK_MARGIN = 20
 # routed slews rose past 320 ps on 19 long scan links that met the limit at global route
-export SLEW_MARGIN = 20
+# (port-route-2); at 20% one scan link still read 336.8 ps (port-route-3)
+export SLEW_MARGIN = 30
 
 # Global route
 # lower layers kept for pin access (reasons in the script)
