@@ -56,23 +56,11 @@ set ::clock_tree_built 1
 read_sdc $::env(CLUSTER_TIMING_SDC)
 estimate_parasitics -placement
 
-# Ungated registers against the gated ones
-# The tree builder puts the partitions and the clock gates on one tree, pulled ahead by
-# the partitions' insertion delay, and hangs the ungated registers on a second tree from a
-# buffer of its own (clkbuf_regs_*), which it leaves well ahead of the gated registers.
-# Buffers in front of that root bring its registers to the gated registers' mean.
+# Every clock group to the partitions' flops (clock_report.tcl)
 source [file join [file dirname [info script]] clock_report.tcl]
-foreach root [get_cells -quiet clkbuf_regs_*] {
-  balance_register_tree [get_full_name $root] BUFx4_ASAP7_75t_L
-}
-estimate_parasitics -placement
-
-# Partitions against the top's registers
-# Each partition's view gives its own insertion delay from its clock pin. Partitions that
-# come early get buffers ahead of their clock pin; the figures show how well the
-# partitions' flops then meet the top's.
 report_partition_clocks
-balance_partition_clocks BUFx4_ASAP7_75t_L
+balance_clock_groups BUFx4_ASAP7_75t_L
+estimate_parasitics -placement
 report_partition_clocks
 
 repair_timing_helper

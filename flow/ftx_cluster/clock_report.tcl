@@ -149,3 +149,83 @@ proc balance_partition_clocks {buffer {corner slow}} {
       $partition $count [expr {[clock_arrival $pin] + $insertion - $mean}] [expr {$start + $insertion - $mean}]]
   }
 }
+
+# Delay buffers in front of one clock input until the mean late arrival of the registers
+# below reaches the target, within half a buffer. Returns the number of buffers.
+proc delay_clock_input {input registers target buffer name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set box [[$block findITerm [get_full_name $input]] getBBox]
+  set xy [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set step 0.0
+  for {set count 0} {$count < 24} {incr count} {
+    set arrival [mean_late_arrival $registers]
+    if {$target - $arrival < $step / 2} break
+    insert_buffer -buffer_cell $buffer -net [get_nets -of_objects $input] -load_pins $input \
+      -location $xy -buffer_name "${name}_delay" -net_name "${name}_delay"
+    estimate_parasitics -placement
+    set step [expr {[mean_late_arrival $registers] - $arrival}]
+  }
+  return $count
+}
+
+# Every clk_link group to the partitions' flops
+# Sign-off counts every port budget from the mean clock arrival over all registers of the
+# flat layout, and the eight partitions hold about 50,500 of its 57,500 registers, so
+# their flops set that mean. The tree builder left the partitions' clock pins 73 ps
+# apart and the top's registers 30 to 110 ps ahead of the partitions' flops, and the east
+# registers on their own buffers 158 ps ahead (cluster-route-5). The target is the latest
+# partition's flops at the slow corner (its pin arrival plus the view's insertion delay).
+# Buffers go ahead of each earlier partition's clock pin, and ahead of the clock input of
+# each of the top's register groups: the ungated tree's root, the east registers' buffers
+# and every clock gate.
+proc balance_clock_groups {buffer {corner slow}} {
+  set insertion [partition_insertion $corner]
+  set partition_pins [get_pins u_port*/clk_link]
+  set target -1e9
+  foreach pin $partition_pins {
+    set target [expr {max($target, [get_property $pin arrival_max_rise] + $insertion)}]
+  }
+  puts [format "clock_report: target %.1f ps, the latest partition's flops (%s)" $target $corner]
+
+  set total 0
+  foreach pin $partition_pins {
+    set partition [lindex [split [get_full_name $pin] /] 0]
+    set before [expr {[get_property $pin arrival_max_rise] + $insertion}]
+    set step 0.0
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set box [[$block findITerm [get_full_name $pin]] getBBox]
+    set xy [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMax] / double($dbu) + 1.0}]]
+    for {set count 0} {$count < 16} {incr count} {
+      set arrival [expr {[get_property $pin arrival_max_rise] + $insertion}]
+      if {$target - $arrival < $step / 2} break
+      insert_buffer -buffer_cell $buffer -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location $xy -buffer_name "clkbuf_${partition}_delay" -net_name "clk_${partition}_delay"
+      estimate_parasitics -placement
+      set step [expr {[get_property $pin arrival_max_rise] + $insertion - $arrival}]
+    }
+    incr total $count
+    puts [format "clock_report: %s: %d buffers ahead of its clock pin, flops %+.1f ps from the target (%+.1f before)" \
+      $partition $count [expr {[get_property $pin arrival_max_rise] + $insertion - $target}] [expr {$before - $target}]]
+  }
+
+  set roots [concat [get_cells -quiet clkbuf_regs_*_clk_link] [get_cells -quiet clkbuf_east_*] \
+                    [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]]
+  foreach root $roots {
+    set name [get_full_name $root]
+    if {[regexp {^u_port\d+/} $name]} continue
+    set registers [registers_below $name]
+    if {![llength $registers]} continue
+    set pin_name [expr {[string match ICG* [get_property [get_lib_cells -of_objects $root] name]] ? "CLK" : "A"}]
+    set input [get_pins $name/$pin_name]
+    set clocks [get_property $input clocks]
+    if {[llength $clocks] != 1 || [get_name $clocks] ne "clk_link"} continue
+    set before [mean_late_arrival $registers]
+    set count [delay_clock_input $input $registers $target $buffer [string map {/ _ . _ [ _ ] _} $name]]
+    incr total $count
+    puts [format "clock_report: %s: %d registers, %d buffers ahead, mean %+.1f ps from the target (%+.1f before)" \
+      $name [llength $registers] $count [expr {[mean_late_arrival $registers] - $target}] [expr {$before - $target}]]
+  }
+  puts "clock_report: $total delay buffers in all"
+}
