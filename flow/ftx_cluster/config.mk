@@ -96,6 +96,9 @@ export SKIP_REPORT_METRICS = 1
 # Clock tree
 # LVT buffers only; the platform's list would allow any drive, xp33 included.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# leaf clusters at most 40 um across: a BUFx12 leaf with 23 registers over 110 um of the
+# north channel gave 108 ps of clock slew at TT against 60 (cluster-route-5)
+export CTS_CLUSTER_DIAMETER = 40
 # wire estimate and routing of the clock on M5 to M7 (clock.tcl, global_route.tcl)
 export MIN_CLK_ROUTING_LAYER = M5
 export PRE_CTS_TCL = $(CLUSTER_FLOW)/clock.tcl

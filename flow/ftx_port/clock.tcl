@@ -5,15 +5,11 @@ set block [ord::get_db_block]
 
 # Before the tree
 # The SRAM clock pins leave the net, so the tree builder balances the registers alone
-# instead of putting the SRAMs on a macro tree of their own.
-# Clock wire RC: the tree routes on M4 and M5, but with M5's 19 ohm/um the estimate left the
-# long trunks of the free register tree 9 ps a stage short of the extracted delay, and the
-# free leaves 18 ps late against the gated ones (port-route-3). Read back on that tree,
-# 32 ohm/um and 0.165 fF/um bring free leaves and clock gates within 7 ps of each other
-# (runs/port_route.rst); the platform's average of 51 ohm/um overshoots.
+# instead of putting the SRAMs on a macro tree of their own. Clock wires are estimated on
+# M5, the middle of the clock layers M4 to M6, not at the platform's average of all layers.
 if {![info exists ::sram_clock_pins]} {
   source [file join [file dirname [info script]] input_registers.tcl]
-  set_wire_rc -clock -resistance 0.032 -capacitance 0.165
+  set_wire_rc -clock -layer M5
   set ::sram_clock_pins {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "fakeram_256x128"} {

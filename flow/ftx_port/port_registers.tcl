@@ -9,6 +9,15 @@
 
 set port_register_tolerance 20.0
 
+# Arrivals for this step come from a clock wire of 32 ohm/um and 0.165 fF/um. On M5's
+# 19 ohm/um the long trunks of the free register tree read 9 ps a stage short of their
+# extracted delay, and the free port registers came 20 to 40 ps later once routed than
+# this step had placed them (port-route-3). Read back on that tree, the higher figure
+# brings free leaves and clock gates within 7 ps of each other. The tree and the repairs
+# keep M5's figure, with which the routed hold was met.
+set_wire_rc -clock -resistance 0.032 -capacitance 0.165
+estimate_parasitics -placement
+
 proc port_register_arrivals {pins} {
   set early 0.0
   set late 0.0
@@ -137,5 +146,6 @@ dict for {leaf_name insts} $groups {
   $buffer_input connect $chosen
   puts "port registers: [llength $insts] on $leaf_name now clocked from [$chosen getName] by $buffer_name"
 }
-estimate_parasitics -placement
 puts "port registers: [dict size $groups] groups moved, $gated_off gated registers off the mean left as they are"
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement

@@ -64,9 +64,10 @@ if {$stage eq "6_final"} {
 } elseif {$stage eq "3_place"} {
   estimate_parasitics -placement
 } else {
-  # A built tree: clock wires estimated as the partition's own clock stage does
-  # (flow/ftx_port/clock.tcl).
-  set_wire_rc -clock -resistance 0.032 -capacitance 0.165
+  # A built tree: clock wires estimated on M5, where the tree routes, as the partition's
+  # own clock stage does; the platform's average of all layers would make the insertion
+  # delay too long.
+  set_wire_rc -clock -layer M5
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 }
