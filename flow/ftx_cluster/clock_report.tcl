@@ -150,66 +150,24 @@ proc balance_partition_clocks {buffer {corner slow}} {
   }
 }
 
-# Delay buffers in front of one clock input until the mean late arrival of the registers
-# below reaches the target, within half a buffer. Returns the number of buffers.
-proc delay_clock_input {input registers target buffer name} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set box [[$block findITerm [get_full_name $input]] getBBox]
-  set xy [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-  set step 0.0
-  for {set count 0} {$count < 24} {incr count} {
-    set arrival [mean_late_arrival $registers]
-    if {$target - $arrival < $step / 2} break
-    insert_buffer -buffer_cell $buffer -net [get_nets -of_objects $input] -load_pins $input \
-      -location $xy -buffer_name "${name}_delay" -net_name "${name}_delay"
-    estimate_parasitics -placement
-    set step [expr {[mean_late_arrival $registers] - $arrival}]
-  }
-  return $count
-}
-
 # Every clk_link group to the partitions' flops
 # Sign-off counts every port budget from the mean clock arrival over all registers of the
 # flat layout, and the eight partitions hold about 50,500 of its 57,500 registers, so
 # their flops set that mean. The tree builder left the partitions' clock pins 73 ps
 # apart and the top's registers 30 to 110 ps ahead of the partitions' flops, and the east
 # registers on their own buffers 158 ps ahead (cluster-route-5). The target is the latest
-# partition's flops at the slow corner (its pin arrival plus the view's insertion delay).
-# Buffers go ahead of each earlier partition's clock pin, and ahead of the clock input of
-# each of the top's register groups: the ungated tree's root, the east registers' buffers
-# and every clock gate.
-proc balance_clock_groups {buffer {corner slow}} {
-  set insertion [partition_insertion $corner]
-  set partition_pins [get_pins u_port*/clk_link]
-  set target -1e9
-  foreach pin $partition_pins {
-    set target [expr {max($target, [get_property $pin arrival_max_rise] + $insertion)}]
-  }
-  puts [format "clock_report: target %.1f ps, the latest partition's flops (%s)" $target $corner]
+# group at the slow corner, a partition's flops counting from its pin arrival plus the
+# view's insertion delay. Buffers go ahead of each earlier partition's clock pin, and
+# ahead of the clock input of each of the top's register groups: the ungated tree's root,
+# the east registers' buffers and every clock gate.
 
-  set total 0
-  foreach pin $partition_pins {
-    set partition [lindex [split [get_full_name $pin] /] 0]
-    set before [expr {[get_property $pin arrival_max_rise] + $insertion}]
-    set step 0.0
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set box [[$block findITerm [get_full_name $pin]] getBBox]
-    set xy [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMax] / double($dbu) + 1.0}]]
-    for {set count 0} {$count < 16} {incr count} {
-      set arrival [expr {[get_property $pin arrival_max_rise] + $insertion}]
-      if {$target - $arrival < $step / 2} break
-      insert_buffer -buffer_cell $buffer -net [get_nets -of_objects $pin] -load_pins $pin \
-        -location $xy -buffer_name "clkbuf_${partition}_delay" -net_name "clk_${partition}_delay"
-      estimate_parasitics -placement
-      set step [expr {[get_property $pin arrival_max_rise] + $insertion - $arrival}]
-    }
-    incr total $count
-    puts [format "clock_report: %s: %d buffers ahead of its clock pin, flops %+.1f ps from the target (%+.1f before)" \
-      $partition $count [expr {[get_property $pin arrival_max_rise] + $insertion - $target}] [expr {$before - $target}]]
+# Clock groups as {name input registers}, the registers' arrival given by a partition's
+# view or their own clock pins
+proc clock_groups {} {
+  set groups {}
+  foreach pin [get_pins u_port*/clk_link] {
+    lappend groups [list [lindex [split [get_full_name $pin] /] 0] $pin {}]
   }
-
   set roots [concat [get_cells -quiet clkbuf_regs_*_clk_link] [get_cells -quiet clkbuf_east_*] \
                     [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]]
   foreach root $roots {
@@ -221,11 +179,76 @@ proc balance_clock_groups {buffer {corner slow}} {
     set input [get_pins $name/$pin_name]
     set clocks [get_property $input clocks]
     if {[llength $clocks] != 1 || [get_name $clocks] ne "clk_link"} continue
-    set before [mean_late_arrival $registers]
-    set count [delay_clock_input $input $registers $target $buffer [string map {/ _ . _ [ _ ] _} $name]]
+    lappend groups [list [string map {/ _ . _ [ _ ] _} $name] $input $registers]
+  }
+  return $groups
+}
+
+proc group_arrival {group insertion} {
+  lassign $group name input registers
+  if {[llength $registers]} {
+    return [mean_late_arrival $registers]
+  }
+  return [expr {[get_property $input arrival_max_rise] + $insertion}]
+}
+
+# A chain of count buffers ahead of the group's clock input, beside it
+proc delay_group {group count buffer} {
+  lassign $group name input registers
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set box [[$block findITerm [get_full_name $input]] getBBox]
+  set xy [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  dict incr ::clock_group_buffers $name $count
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $buffer -net [get_nets -of_objects $input] -load_pins $input \
+      -location $xy -buffer_name "${name}_delay" -net_name "${name}_delay"
+  }
+}
+
+proc balance_clock_groups {buffer {corner slow}} {
+  set ::clock_group_buffers [dict create]
+  set insertion [partition_insertion $corner]
+  set groups [clock_groups]
+  set target -1e9
+  foreach group $groups {
+    set target [expr {max($target, [group_arrival $group $insertion])}]
+  }
+  puts [format "clock_report: target %.1f ps, the latest group (%s)" $target $corner]
+
+  set before [dict create]
+  foreach group $groups {
+    dict set before [lindex $group 0] [group_arrival $group $insertion]
+  }
+
+  # One buffer's delay, measured on the earliest group
+  set earliest [lindex [lsort -real -index 0 [lmap group $groups {list [group_arrival $group $insertion] $group}]] 0]
+  lassign $earliest start group
+  delay_group $group 1 $buffer
+  estimate_parasitics -placement
+  set step [expr {max(5.0, [group_arrival $group $insertion] - $start)}]
+  puts [format "clock_report: one %s ahead of a clock input adds %.1f ps" $buffer $step]
+
+  # Whole buffers up to the target, then one more where the rest exceeds half a buffer
+  foreach pass {1 2} {
+    foreach group $groups {
+      set gap [expr {$target - [group_arrival $group $insertion]}]
+      set count [expr {$pass == 1 ? int(floor($gap / $step)) : ($gap > $step / 2 ? 1 : 0)}]
+      if {$count > 0} {
+        delay_group $group $count $buffer
+      }
+    }
+    estimate_parasitics -placement
+  }
+
+  set total 0
+  foreach group $groups {
+    set name [lindex $group 0]
+    set count [expr {[dict exists $::clock_group_buffers $name] ? [dict get $::clock_group_buffers $name] : 0}]
     incr total $count
-    puts [format "clock_report: %s: %d registers, %d buffers ahead, mean %+.1f ps from the target (%+.1f before)" \
-      $name [llength $registers] $count [expr {[mean_late_arrival $registers] - $target}] [expr {$before - $target}]]
+    puts [format "clock_report: %-40s %4d registers, %2d buffers ahead, %+6.1f ps from the target (%+.1f before)" \
+      $name [llength [lindex $group 2]] $count [expr {[group_arrival $group $insertion] - $target}] \
+      [expr {[dict get $before $name] - $target}]]
   }
   puts "clock_report: $total delay buffers in all"
 }

@@ -5,6 +5,7 @@
 # ECO_DRC_REPORT  its detailed route report
 # ECO_GRT_TCL     the level's global routing layer script
 # ECO_PRE_TCL     optional: the level's own edits ahead of the repairs
+# ECO_REPAIRS     optional: the repairs to run, of design, setup and hold (default all)
 # The variant's RESULTS_DIR receives 5_route.odb and 5_route.sdc, from which the flow's
 # own fill, final report and GDS steps run again.
 #
@@ -108,13 +109,23 @@ if {[info exists ::env(ECO_PRE_TCL)] && $::env(ECO_PRE_TCL) ne ""} {
 }
 
 # Repairs, on the extracted parasitics; the repairs estimate the nets they change
-repair_design_helper
-repair_timing_helper -setup
+# Each resized cell is a net to route again, so a round that only needs hold buffers
+# runs hold repair alone.
+set repairs [expr {[info exists ::env(ECO_REPAIRS)] && $::env(ECO_REPAIRS) ne "" ? $::env(ECO_REPAIRS) : "design setup hold"}]
+puts "eco: repairs $repairs"
+if {"design" in $repairs} {
+  repair_design_helper
+}
+if {"setup" in $repairs} {
+  repair_timing_helper -setup
+}
 # Hold buffers may use setup slack down to zero rather than down to the setup margin: at
 # global route in port-route-3, with the 20 ps setup margin, hold repair inserted 6
 # buffers and left 818 endpoints under its margin.
-set ::env(SETUP_SLACK_MARGIN) 0
-repair_timing_helper -hold
+if {"hold" in $repairs} {
+  set ::env(SETUP_SLACK_MARGIN) 0
+  repair_timing_helper -hold
+}
 
 # Legalize only what the repairs added or resized
 # Cells that stand as they stood, with the same master, are locked; new, resized and
