@@ -41,10 +41,14 @@ port-final:
 # Timing, slew and routing ECO on the routed partition, a flow variant of its own: the
 # repairs and reroute (flow/lib/eco.tcl), then the flow's fill, final report and GDS
 PORT_ECO_RESULTS = $(PORT_WORK)/results/asap7/ftx_port/eco
+# Delay cells at the hold misses (flow/lib/hold_cells.tcl) and no other repair unless
+# ECO_REPAIRS names them (design, setup, hold): each resized cell is one more net to route.
+ECO_REPAIRS ?= none
 port-eco:
 	$(PORT_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_BASE=$(PORT_RESULTS) ECO_DRC_REPORT=$(PORT_WORK)/reports/asap7/ftx_port/base/5_route_drc.rpt \
-	  ECO_GRT_TCL=$(PROJECT)/flow/ftx_port/global_route.tcl
+	  ECO_GRT_TCL=$(PROJECT)/flow/ftx_port/global_route.tcl \
+	  ECO_PRE_TCL=$(PROJECT)/flow/lib/hold_cells.tcl ECO_REPAIRS='$(ECO_REPAIRS)'
 	$(PORT_ORFS) FLOW_VARIANT=eco do-finish do-gds
 
 port-report: port-place

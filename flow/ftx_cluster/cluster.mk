@@ -104,7 +104,8 @@ CLUSTER_ECO_RESULTS = $(CLUSTER_WORK)/results/asap7/ftx_cluster/eco
 cluster-eco: | $(CLUSTER_VIEW_FILES) $(CLUSTER_VIEWS)/ftx_port.gds
 	$(CLUSTER_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_BASE=$(CLUSTER_RESULTS) ECO_DRC_REPORT=$(CLUSTER_WORK)/reports/asap7/ftx_cluster/base/5_route_drc.rpt \
-	  ECO_GRT_TCL=$(PROJECT)/flow/ftx_cluster/global_route.tcl
+	  ECO_GRT_TCL=$(PROJECT)/flow/ftx_cluster/global_route.tcl \
+	  ECO_PRE_TCL=$(PROJECT)/flow/lib/hold_cells.tcl ECO_REPAIRS='$(ECO_REPAIRS)'
 	$(CLUSTER_ORFS) FLOW_VARIANT=eco do-finish do-gds
 
 # Floorplan targets, slow-corner timing and channel use of the placed top
