@@ -423,3 +423,47 @@ The crossings failure was the configuration's: an entry for shift mode, which si
 does not search. With it removed, ``signoff run --only crossings`` passes (5 of 5 items,
 101 s). Every other failing item is a row of ``signoff/pending``. DRC and ``levels`` of
 the top are still to be read; ``levels`` cannot pass while the partition's run fails.
+
+cluster-route-6
+---------------
+
+The top again from its netlist, this time on the partition's routed views from the
+start (so the layout carries the routed abstract), with three changes that the
+cluster-route-5 sign-off called for.
+
+*Grid at the partition edges.* The 537% drop sat on the whole first VDD rail above the
+partitions (y = 257.04 um, every cell from x = 0.3 to 680.8 um), and a 105% drop on the
+south channel's last VDD rail (y = 10.26 um). The rows stop 0.54 um from a partition
+and the partition's grid keep-out had the same 0.54 um, so the M5 straps ended on those
+rails and pdngen dropped their via stacks. The keep-out is now 0.27 um. The VSS
+figure (2.56%, 17.9 mV at the channel's east end) came from rails that ran up to 8.7 um
+of M1 and M2 past the last M5 strap; M5 now stands every 5.4 um, so no cell is more than
+3.4 um of rail from a strap.
+
+*Clock groups to the partitions' flops.* The tree builder left the partitions' clock
+pins 73 ps apart at the tree stage and 108 ps apart once routed, and the top's own
+registers 30 to 110 ps ahead of the partitions' flops. Read back on the routed top, the
+tree stage's M5/M6 clock estimate was right to within 2 ps on average (spread 11.7 ps),
+so the fix belongs in the tree stage. After the tree, ``balance_clock_groups``
+(``flow/ftx_cluster/clock_report.tcl``) takes the latest group at the slow corner as the
+target, a partition counting from its pin arrival plus the view's insertion delay, and
+puts BUFx4 delay buffers ahead of each earlier partition's clock pin, the ungated tree's
+root, both east register buffers and each of the 25 clock gates::
+
+   clock_report: target 847.4 ps, the latest group (slow)
+   clock_report: one BUFx4_ASAP7_75t_L ahead of a clock input adds 25.6 ps
+   clock_report: u_port1      0 registers,  7 buffers ahead,  -8.8 ps from the target (-181.5 before)
+   clock_report: clkbuf_east_north   96 registers,  8 buffers ahead,  -8.2 ps from the target (-212.5 before)
+   clock_report: u_slice0_u_pin_gate_u_icg  272 registers,  7 buffers ahead, +10.5 ps from the target (-157.8 before)
+   clock_report: 117 delay buffers in all
+
+Every group ends within 20 ps of the target. A first version that targeted the latest
+partition only left the slices' gates 2 and 3 and the configuration link's gate 43 to
+65 ps late, since delay can only be added, and was stopped in the tree stage.
+
+*Leaf clusters.* ``CTS_CLUSTER_DIAMETER = 40`` for the 108 ps clock slew at
+``u_cfg_link.u_down_sync``, whose BUFx12 leaf drove 23 registers over 110 um.
+
+Global routing ended with no overflow after two rounds of congestion iterations (the
+router took the double-spacing rule off ``clknet_0_clk_east_south``). Its repair left
+setup at +7.4 ps (``u_port0/dlp[14]``) and hold at -13.5 ps (``u_east6.dlp[13]``).

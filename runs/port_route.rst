@@ -372,3 +372,39 @@ ECO and a CI run. It was stopped there for time, so the partition's sign-off bel
 of the routed database before the ECO (variant ``base``), and ``signoff/ftx_port.toml``
 names it. The ECO's router needs the routed run's guides, or a smaller window, before
 it can serve as the last stage.
+
+port-route-4
+------------
+
+port-route-3's sign-off failed port register skew (66.8 ps against 45.45, 158 of 621
+port registers over), hold on the ACK/NAK inputs (-26.6 ps at FF) and one scan slew.
+We read the routed tree back against the tree stage's estimate, stage by stage, with
+the extracted SPEF at the slow corner (scripts run by hand, not kept). The clock nets
+were on M4 and M5 as the platform's ``MIN_CLK_ROUTING_LAYER`` asks; the M2 and M3
+lengths in the DEF are the pin stubs. The difference lay in the free register tree,
+whose upper nets are 120 to 180 um long:
+
+=================================  ==========  ==========  ==========
+Clock buffer input (slow)          estimate    extracted   difference
+=================================  ==========  ==========  ==========
+``clkbuf_0_clk_link_regs``         119.9       122.1       +2.3
+``clkbuf_1_1_0_clk_link_regs``     165.3       176.6       +11.3
+``clkbuf_2_2_0_clk_link_regs``     220.1       240.1       +20.0
+``clkbuf_3_5__f_clk_link_regs``    284.5       306.4       +21.9
+77 free leaf buffers, mean         \-          \-          +17.9
+26 clock gates, mean               \-          \-          -6.1
+=================================  ==========  ==========  ==========
+
+So the free registers came about 24 ps later against the gated ones than the tree stage
+had seen, and the port-register step, which had placed the free port registers within
+20 ps of the mean, left the ingress input registers 25 to 69 ps after it once routed.
+Read back on the same tree, a clock wire of 32 ohm/um and 0.165 fF/um put free leaves and
+clock gates within 7 ps of each other (free -11.6, gates -18.1 ps, spread 5.4 ps).
+
+A first try built the whole tree with that figure. The tree came out different, with
+703 setup and 691 hold misses before repair (scan links -81.7 ps at the fast corner,
+against port-route-3's 394 and 454), and hold repair stalled; it was stopped in the tree
+stage. The run kept here builds and repairs the tree with M5's figure, which gives
+port-route-3's tree again, and the port-register step alone reads arrivals with the
+extracted figure. It moved 20 groups, among them all of the ingress input registers.
+The slew margin went from 20% to 30% for the scan link that read 336.8 ps.
