@@ -2,13 +2,13 @@
 #
 # On the ACK/NAK inputs of the partition the flow's hold repair stopped after a buffer or
 # two (RSZ-0064) with 100 ps of setup slack left on the same paths, in port-route-3 and
-# port-route-4 alike. Each endpoint that misses hold, and keeps 30 ps of setup slack,
-# gets the smallest delay cell right ahead of its pin, round by round. On port-route-3's
-# routed database 15 cells took hold from -18.0 to +0.4 ps and setup from +10.0 to +1.5 ps
-# (extracted parasitics, the new wires not counted).
+# port-route-4 alike. Each endpoint that misses hold gets the smallest delay cell right
+# ahead of its pin where 50 ps of setup slack is left, or a small buffer where 25 ps is,
+# round by round.
 
-set hold_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0]
-set setup_reserve 30.0
+# A delay cell takes about 40 ps of setup at the slow corner, a small buffer about 15
+set delay_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0]
+set small_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set added 0
@@ -23,7 +23,11 @@ for {set round 1} {$round <= 6} {incr round} {
     lassign $miss pin_name slack
     set pin [get_pins $pin_name]
     set setup [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
-    if {$setup < $setup_reserve} {
+    if {$setup >= 50.0} {
+      set hold_cell $delay_cell
+    } elseif {$setup >= 25.0} {
+      set hold_cell $small_cell
+    } else {
       puts [format "hold cells: %s misses hold by %.1f ps, setup %.1f ps too short for a cell" $pin_name $slack $setup]
       continue
     }
