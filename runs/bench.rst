@@ -127,3 +127,20 @@ direct-replay condition, two of the earlier survivors. One survivor is left at t
 the slice's ready register in its occupancy sum, which only makes ready rise a cycle
 later after back-pressure. The specification leaves that timing free, so no test drawn
 from it can catch the mutant.
+
+The top's sign-off run of cluster-route-5 drew a second survivor in control logic
+(number 109)::
+
+   note: survivor 109 (control): rtl/ftx_packer.sv:48: bit 0 of a constant inverted in 'fifo_sop_dw[3*start+:3] <= 3'(dw)' ...
+
+In the tool's mutated netlist the change is the cast ``3'(dw)`` at ``start = 1`` and
+``dw = 0``, so the second start's compare ``fifo_sop_dw[5:3] <= 0`` becomes ``<= 1``.
+Enumerating all 2^17 framings of one beat (with ``in_tlp``) through lines 41 to 49 gives
+one difference only: ``fifo_sop[1]`` set with ``fifo_sop_dw[5:3] = 1``, which changes
+``head_dw_valid[0]``. That needs a second TLP starting at DW 1 behind a first one at
+DW 0, so a TLP of one DW. The fabric protocol in the interface document sets the
+shortest TLP at 3 DW, the bench drives nothing shorter, and the design makes no such
+framing itself, so no legal stimulus reaches the mutant. The RTL itself decodes that
+illegal beat differently from the reference model (a one-DW TLP's end is taken as an
+orphan end), so a bench run with one-DW TLPs would fail on the design as well. The
+survivor stays, and the check passes its bars (29 of 30 and 19 of 20 in that draw).

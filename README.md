@@ -132,8 +132,9 @@ Each failing sign-off item has its row in `signoff/pending`. Beyond those:
   slice's ready register in its occupancy sum, which only makes ready rise a cycle later
   after back-pressure, a timing the specification leaves free; and, new in this draw, a
   constant bit inverted in the packer's start-DW FIFO write
-  (`fifo_sop_dw[3*start+:3] <= 3'(dw)`, port 4), which the bench does not yet catch. It
-  needs a better test.
+  (`fifo_sop_dw[3*start+:3] <= 3'(dw)`), which shows only behind a one-DW TLP, shorter
+  than the 3-DW minimum of the fabric protocol, so no legal stimulus reaches it
+  (`runs/bench.rst`).
 - The top's DRC and `levels` checks have not been read: the deck runs in 373 windows
   over the top's die, and had finished 90 in an hour when the run was stopped.
 - Cell counts are over the plan's estimates (partition 31,706 against 22,000, top 32,438
