@@ -144,12 +144,13 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: signoff signoff-build signoff-checks
 
-# The routed databases of the flow itself (variant base) are signed off; the ECO stage
-# (port-eco, cluster-eco) has not yet finished a run and is left out.
+# The partition is signed off on its ECO variant (hold cells on the routed database), the
+# top on the flow's own routed database, built on the partition's ECO views.
 signoff-build:
 	$(MAKE) port-final
-	$(MAKE) port-views
-	$(MAKE) cluster-views
+	$(MAKE) port-eco
+	$(MAKE) port-views PORT_VARIANT=eco
+	$(MAKE) cluster-views PORT_VARIANT=eco
 	$(MAKE) cluster-final
 
 signoff-checks:
