@@ -467,3 +467,41 @@ partition only left the slices' gates 2 and 3 and the configuration link's gate 
 Global routing ended with no overflow after two rounds of congestion iterations (the
 router took the double-spacing rule off ``clknet_0_clk_east_south``). Its repair left
 setup at +7.4 ps (``u_port0/dlp[14]``) and hold at -13.5 ps (``u_east6.dlp[13]``).
+
+Detailed routing on 5 threads, beside the partition's, converged to no violation in
+2 h 5 min (peak 8.5 GB):
+
+==========  ===========
+Pass        Violations
+==========  ===========
+0           10,670
+1           1,116
+2           634
+3           9
+4           0
+==========  ===========
+
+Stage times: placement 12 min 30 s of global placement, tree with the group balance and
+repair 6 min 23 s, global routing with repair 27 min 15 s, detailed routing 2 h 5 min,
+final report 5 min 50 s.
+
+The flow's final report, on port-route-3's routed views and the extracted parasitics::
+
+   u_east3.dlp[19]$_SDFF_PN0_/D (SDFHx2_ASAP7_75t_L) 1553.03 1641.96  -88.93 (VIOLATED)
+   u_port1/phy_credit (ftx_port)         487.91  448.50  -39.41 (VIOLATED)
+
+The group balance held at the tree stage but not for the south east registers once
+routed. The tree builder hung ``clkbuf_east_south`` (at x = 646 um in the south channel)
+on ``clkbuf_leaf_8_clk_link`` in the north channel at (676.6, 258.1) um, so the first of
+its four delay buffers is driven over about 280 um of wire::
+
+   35.50 1296.33 ^ clkbuf_leaf_8_clk_link/Y (BUFx8_ASAP7_75t_L)
+  113.57 1409.90 ^ clkbuf_east_south_delay11495/Y (BUFx4_ASAP7_75t_L)
+
+At the slow corner the DLP registers then come about 180 ps ahead of the reference
+register of the input budgets (``u_slice6/pin_entry[86]``, 828.9 ps), and at the fast
+corner 60 ps after it, so hold repair put two HB4xp67 cells on each DLP input (230 ps at
+the slow corner) and setup misses by up to 88.9 ps. The fix is a tap for each east
+register buffer in its own channel before the tree is built. The phy_credit hold misses
+(-39.4 ps at ``u_port1``) are the partition's input hold arc (172.7 ps at the fast
+corner) against a top path of one buffer.
