@@ -31,7 +31,7 @@ set flat_partitions 8
 set flat_top ftx_cluster
 set flat_partition ftx_port
 set flat_top_results build/ftx_cluster/results/asap7/ftx_cluster/base
-set flat_port_results build/ftx_port/results/asap7/ftx_port/eco
+set flat_port_results build/ftx_port/results/asap7/ftx_port/base
 
 proc flat_files {} {
   global flat_top_results flat_port_results

@@ -10,7 +10,7 @@ proc setting {name default} {
 set top_results build/ftx_cluster/results/asap7/ftx_cluster/base
 set port_results build/ftx_port/results/asap7/ftx_port/base
 set top_file [setting TARGETS_TOP_DB $top_results/6_final.odb]
-set port_file [setting TARGETS_PORT_DB build/ftx_port/results/asap7/ftx_port/eco/6_final.odb]
+set port_file [setting TARGETS_PORT_DB $port_results/6_final.odb]
 set start_file [setting TARGETS_PORT_START_DB $port_results/2_floorplan.odb]
 set result_file [setting TARGETS_FLOORPLAN_RESULT build/checks_timing/targets/floorplan.txt]
 file mkdir [file dirname $result_file]

@@ -4,9 +4,8 @@ design = "designs/ftx_port.json"
 
 [files]
 synth = "build/ftx_port/results/asap7/ftx_port/base/1_2_yosys.v"
-# the ECO variant: delay cells at the routed database's hold misses (flow/lib/eco.tcl)
-odb = "build/ftx_port/results/asap7/ftx_port/eco/6_final.odb"
-gds = "build/ftx_port/results/asap7/ftx_port/eco/6_final.gds"
+odb = "build/ftx_port/results/asap7/ftx_port/base/6_final.odb"
+gds = "build/ftx_port/results/asap7/ftx_port/base/6_final.gds"
 
 [[mode]]
 name = "func"
