@@ -170,6 +170,26 @@ what followed.
      - 0 (router)
      -
      - ``cluster_route.rst``
+   * - port-route-4
+     - ftx_port
+     - GDS; ECO variant not finished
+     - +1.7
+     - 0
+     - -21.7
+     - 0
+     - 0 (router)
+     - 10,693
+     - ``port_route.rst``
+   * - cluster-route-6
+     - ftx_cluster
+     - GDS
+     - -88.9
+     -
+     - -39.4
+     - 0
+     - 0 (router)
+     -
+     - ``cluster_route.rst``
 
 Hold is at the fast corner from the clock tree on. The figures of clock-tree and
 global-route rows are the flow's own, with placement or global-route parasitics; the

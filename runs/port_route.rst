@@ -408,3 +408,56 @@ stage. The run kept here builds and repairs the tree with M5's figure, which giv
 port-route-3's tree again, and the port-register step alone reads arrivals with the
 extracted figure. It moved 20 groups, among them all of the ingress input registers.
 The slew margin went from 20% to 30% for the scan link that read 336.8 ps.
+
+The tree stage's repair ended at +20.0 ps of setup and -17.6 ps of hold at
+``ack_seq_q[7]``; global routing had no overflow, and its repair left setup at +18.5 ps
+and hold at -39.7 ps on the same register, after adding one buffer (RSZ-0064), while
+the path kept 100 ps of setup slack on the tree stage's estimate::
+
+   Total          1685354        520647           30.89%             0 /  0 /  0
+   final | 0 | 555 | 30 | 2 | 21 | +0.1% |   18.461 | ... | phy_data[214]
+   final | 4 |   1 |  0 | +0.7% | -39.739 | -446.189 | ack_seq_q[7]$_SDFF_PN0_/D
+   ack_seq_q[7] hold -17.398666 setup 100.869423
+
+Detailed routing on 10 threads, beside the top's on 5, converged to no violation in
+1 h 50 min (peak 17.3 GB): 11,606 violations after pass 0, 2,000, 1,480, 46, then 3 for
+two passes and 0. The flow's final report on the extracted parasitics::
+
+   corner  setup WNS  setup TNS   misses   hold WNS   hold TNS   misses
+   slow          1.7        0.0        0       11.5        0.0        0
+   fast         56.7        0.0        0      -21.7     -169.7       13
+   fast       13 hold endpoints under 0 ps
+              11  from input port  worst   -21.7 ps
+               2  register input   worst    -0.2 ps
+   32190 cells
+   Design area 10693 um^2 56% utilization.
+   hold HB4xp67_ASAP7_75t_R                       2245
+
+The worst setup paths are now the ingress input registers (``in_data[173]``, +1.7 ps),
+which the port-register step took 20 to 40 ps earlier, as intended.
+
+Stage times: tree with repair 24 min, global routing with repair 21 min 53 s, detailed
+routing 1 h 50 min, fill and final report 4 minutes (the machine shared with the top's
+router).
+
+ECO
+~~~
+
+``make port-eco`` now puts delay cells at the hold misses (``flow/lib/hold_cells.tcl``)
+and runs no other repair. Tried first on port-route-3's routed database, 15 cells took
+hold from -18.0 to +0.4 ps. On port-route-4::
+
+   hold cells: round 1, 13 cells
+   hold cells: round 2, 9 cells
+   hold cells: 22 delay cells in all
+   corner  setup WNS  setup TNS   misses   hold WNS   hold TNS   misses
+   slow          1.7        0.0        0       19.5        0.0        0
+   fast         56.7        0.0        0        0.8        0.0        0
+   eco: 35 nets to route again
+
+The detailed router again went over the whole partition: pass 0 took 22 minutes on 10
+threads and left 559 violations, and pass 1 was still at 558 after 7 minutes. Where the
+violations lie was not read (the router writes its report only every fifth pass); the
+new cells stand where fillers stood, among routed wires, which is the first place to
+look. That ECO was left running at low priority, and the partition's sign-off below is of
+the flow's routed database (variant ``base``).
