@@ -202,7 +202,7 @@ proc delay_group {group count buffer} {
   dict incr ::clock_group_buffers $name $count
   for {set index 0} {$index < $count} {incr index} {
     insert_buffer -buffer_cell $buffer -net [get_nets -of_objects $input] -load_pins $input \
-      -location $xy -buffer_name "${name}_delay" -net_name "${name}_delay"
+      -location $xy -buffer_name "${name}_delay" -net_name "${name}_delay_net"
   }
 }
 

@@ -14,7 +14,7 @@ CLUSTER_VIEWS ?= $(PROJECT)/build/ftx_cluster_views
 CLUSTER_ORFS = OMP_NUM_THREADS=$(CLUSTER_THREADS) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/flow/ftx_cluster/config.mk \
                WORK_HOME=$(CLUSTER_WORK) NUM_CORES=$(CLUSTER_THREADS) PORT_VIEWS=$(CLUSTER_VIEWS)
 
-.PHONY: port-views cluster-views cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt \
+.PHONY: cluster-net-names port-views cluster-views cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt \
         cluster-route cluster-drt cluster-final cluster-eco cluster-check cluster-report cluster-image cluster-route-image \
         cluster-power-sources cluster-early cluster-report-stage clean-cluster
 
@@ -107,6 +107,11 @@ cluster-eco: | $(CLUSTER_VIEW_FILES) $(CLUSTER_VIEWS)/ftx_port.gds
 	  ECO_GRT_TCL=$(PROJECT)/flow/ftx_cluster/global_route.tcl \
 	  ECO_PRE_TCL=$(PROJECT)/flow/lib/hold_cells.tcl ECO_REPAIRS='$(ECO_REPAIRS)'
 	$(CLUSTER_ORFS) FLOW_VARIANT=eco do-finish do-gds
+
+# Nets that share a name with an instance, renamed in the final database in place
+# (flow/lib/net_names.tcl); the tree stage names its delay nets apart from cluster-route-6 on
+cluster-net-names:
+	NET_NAMES_DB=$(CLUSTER_RESULTS)/6_final.odb openroad -no_splash -exit $(PROJECT)/flow/lib/net_names.tcl
 
 # Floorplan targets, slow-corner timing and channel use of the placed top
 cluster-check: cluster-place
