@@ -461,3 +461,31 @@ violations lie was not read (the router writes its report only every fifth pass)
 new cells stand where fillers stood, among routed wires, which is the first place to
 look. That ECO was left running at low priority, and the partition's sign-off below is of
 the flow's routed database (variant ``base``).
+
+Sign-off of port-route-4
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run -j 6 signoff/ftx_port.toml --record`` on the flow's routed database
+(variant ``base``), 32 minutes beside the top's run::
+
+   SIGNOFF FAIL ftx_port (not signed off): 24 passed; failed: slack, clocks, electrical
+   fail hold/func/FF: -0.027163 ns (at least 0), ack_seq[7] to ack_seq_q[7]$_SDFF_PN0_/D; 13 of 13285 endpoints miss
+   fail hold/func/TT: -0.013851 ns (at least 0), ack_seq[7] to ack_seq_q[7]$_SDFF_PN0_/D; 10 of 13285 endpoints miss
+   fail port_skew/func/TT/clk_link: 0.05228 ns (at most 0.04545), u_ingress.in_credit$_SDFF_PN0_/CLK at 0.2923, mean 0.24; 135 of 621 port registers over
+   fail port_skew/func/FF/clk_link: 0.057481 ns (at most 0.04545), u_ingress.in_credit$_SDFF_PN0_/CLK at 0.2578, mean 0.2003; 145 of 621 port registers over
+   fail pending/slew/func/SS: nothing fails under the pending row ftx_port:electrical:slew/func/SS: remove the row
+
+=====================================  ===================  ===================
+Item                                   port-route-3         port-route-4
+=====================================  ===================  ===================
+setup, worst corner                    +19.2 ps             +10.1 ps (SS)
+hold, slow corner                      -2.4 ps              +6.0 ps
+hold, fast corner                      -26.6 ps, 14 ends    -27.2 ps, 13 ends
+port register skew, SS / TT / FF       66.8 / 67.0 / 65.9   pass / 52.3 / 57.5
+port registers over, SS / TT / FF      140 / 158 / 158      0 / 135 / 145
+slew                                   336.8 ps (one pin)   pass
+=====================================  ===================  ===================
+
+The electrical check failed only on the pending rows that no longer match a failure,
+which are now removed. Routing, DRC, LVS, IR drop, equivalence, gate-level simulation,
+crossings, coverage and mutants pass.
