@@ -111,7 +111,7 @@ cluster-eco: | $(CLUSTER_VIEW_FILES) $(CLUSTER_VIEWS)/ftx_port.gds
 # Nets that share a name with an instance, renamed in the final database in place
 # (flow/lib/net_names.tcl); the tree stage names its delay nets apart from cluster-route-6 on
 cluster-net-names:
-	NET_NAMES_DB=$(CLUSTER_RESULTS)/6_final.odb openroad -no_splash -exit $(PROJECT)/flow/lib/net_names.tcl
+	$(CLUSTER_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl RUN_LOG_NAME_STEM=net_names
 
 # Floorplan targets, slow-corner timing and channel use of the placed top
 cluster-check: cluster-place

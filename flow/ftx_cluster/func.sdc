@@ -89,9 +89,10 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[34]}]
 # Resets
 # Both reset pins are asserted asynchronously and released through synchronizers. Each is
 # launched at its domain's clock edge only so that every input has a delay; the bounds
-# below replace the cycle.
-set_input_delay {*}$link 0 [get_ports rst_link_n]
-set_input_delay {*}$apb 0 [get_ports rst_apb_n]
+# below replace the cycle. The edge is the clock's own, not the registers' mean arrival,
+# which would count the tree's insertion delay into a bound that ignores clock latency.
+set_input_delay -clock clk_link 0 [get_ports rst_link_n]
+set_input_delay -clock clk_apb 0 [get_ports rst_apb_n]
 set_max_delay 909 -ignore_clock_latency -from [get_ports rst_link_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_apb_n]
 # Asynchronous assertion has no hold relation to either clock.
