@@ -505,3 +505,48 @@ the slow corner) and setup misses by up to 88.9 ps. The fix is a tap for each ea
 register buffer in its own channel before the tree is built. The phy_credit hold misses
 (-39.4 ps at ``u_port1``) are the partition's input hold arc (172.7 ps at the fast
 corner) against a top path of one buffer.
+
+Sign-off of cluster-route-6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first try read no parasitics for 75 nets: ``insert_buffer`` numbers a buffer and
+its net with one counter, so the group balance's buffers and nets shared names, which
+Verilator also rejected in the scan shift check. ``make cluster-net-names``
+(``flow/lib/net_names.tcl``) renamed those nets in the final database and wrote its
+netlist, DEF and SPEF again; the tree stage now names its nets apart.
+
+``signoff run -j 8 signoff/ftx_cluster.toml --only ...`` on the renamed database with
+port-route-4's routed views, leaving out DRC (hours at the top's size), and mutants,
+coverage and bench, which CI runs on the frozen RTL (31 minutes)::
+
+   SIGNOFF FAIL ftx_cluster (not signed off): 16 passed; failed: ir, slack, clocks, electrical, goals; open: macros
+   fail setup/func/SS: -0.11454 ns (at least 0), rx_p3_dlp[19] to u_east3.dlp[19]$_SDFF_PN0_/D; 235 of 17076 endpoints miss
+   fail hold/func/FF: -0.022078 ns (at least 0), phy_p1_credit to u_port1/phy_credit; 5 of 16972 endpoints miss
+   fail port_skew/func/SS/clk_link: 0.072381 ns (at most 0.04545), u_east2.dlp[19]$_SDFF_PN0_/CLK at 0.7325, mean 0.8049; 256 of 2545 port registers over
+   fail slew/func/TT: 114.31 ps (at most 60), rst_slice_n$_DFF_P_/CLK; 45 of 7180 pins over
+   fail slew/func/SS: 4 pins over; worst wire18349/A 0.6308 ns (at most 0.32), wire18353/A 0.6109 ns (at most 0.32)
+   fail lef/ftx_port: 12 differences from the LEF that the layout was made with
+
+``goals`` fails only because the bench, which gives its figures, was left out of this
+run. The ``ir`` and part of the ``slack`` and ``clocks`` failures are pending rows that
+no longer match a failure, now removed. Static drop is 0.72% on VDD and 1.02% on VSS
+(limit 2%).
+
+The worst path of the first try's setup list was the link reset input into its
+synchronizer (-98.6 ps): its input delay counted from the registers' mean arrival
+(855 ps on this tree) under a bound that ignores clock latency. The reset inputs now
+launch at their clock's own edge; ``--only slack,sdc,constrained,exceptions`` with that
+change leaves setup at -114.5 ps on 233 endpoints, all of them DLP and fabric inputs,
+and hold at -22.1 ps as before.
+
+=====================================  ===================  ===================
+Item                                   cluster-route-5      cluster-route-6
+=====================================  ===================  ===================
+setup, slow corner                     -82.9 ps, 124 ends   -114.5 ps, 233 ends
+hold, fast corner                      -40.2 ps, 33 ends    -22.1 ps, 5 ends
+hold, slow and typical corners         -8.4 / -12.5 ps      pass
+static drop VDD / VSS                  537% / 2.56%         0.72% / 1.02%
+port register skew SS / TT / FF        157.9 / 110.0 / 81.9 72.4 / pass / pass
+clock slew at TT                       108.3 ps, 47 pins    114.3 ps, 45 pins
+data slew                              pass                 630.8 ps, 4 pins
+=====================================  ===================  ===================
