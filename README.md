@@ -8,17 +8,18 @@ SRAMs until the link partner acknowledges it, replays individually NAKed flits, 
 stamps the DLP and a CRC-64 on every flit on its way to the PHY. The top holds the
 fabric retiming slices, the ACK/NAK and DLP registers, and the APB register block.
 
-The design is not signed off. Both levels were rebuilt from the frozen RTL to GDS in
-runs port-route-3 and cluster-route-5, each routed to no detailed-routing violation. The
-partition went through a full `signoff run`; the top's run gave every check but DRC and
-`levels`, and was stopped unfinished in its DRC (90 of 373 windows in an hour). What fails is listed with its figure in
-`signoff/pending`; the closing items are hold on the partition's ACK/NAK inputs and the
-top's DLP and ACK/NAK trunks, the clock arrival spread over the partition's port
-registers, and the top's setup on the DLP inputs (details under Open items).
+The design is not signed off. Both levels were routed to no detailed-routing violation
+again in runs port-route-4 and cluster-route-6, the top this time on the partition's
+routed abstract from its floorplan on. The partition's `signoff run` passes 24 checks,
+routing, DRC, LVS and IR drop among them, and fails hold on its ACK/NAK inputs and the
+spread of its port registers' clock arrival at the typical and fast corners. The top's
+run (without DRC, mutants, coverage and bench, which CI runs on the frozen RTL) is in
+`runs/cluster_route.rst`. What fails is listed with its figure in `signoff/pending`
+(details under Open items).
 
 ![ftx_cluster routed](runs/images/ftx_cluster_route.png)
 
-The routed cluster (run cluster-route-5), drawn by `flow/lib/layout_image.tcl`, which
+The routed cluster (run cluster-route-6), drawn by `flow/lib/layout_image.tcl`, which
 at this scale shows the outlines, the partitions' supply straps and the pins: the eight
 partitions in a row, port 0 at the west; the fabric slices and the ACK/NAK trunk lie in
 the north channel, the PHY port buffers and the DLP trunk in the south channel. The
@@ -29,21 +30,21 @@ routed partition, with its four SRAMs in two stacks, is in
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_link | 909 ps | ftx_port (sign-off, extracted): setup met at every corner, worst +19.2 ps; hold -26.6 ps func fast on 14 ACK/NAK input registers and -2.4 ps at phy_credit_q func slow. ftx_cluster (sign-off on the routed partition views): setup -82.9 ps func slow (124 endpoints, DLP inputs into the east registers), hold -40.2 ps func fast (33 endpoints, ACK/NAK trunk into the partitions) | port-route-3, cluster-route-5 |
+| clk_link | 909 ps | ftx_port (sign-off, extracted): setup met at every corner, worst +10.1 ps (SS); hold -27.2 ps at FF and -13.9 ps at TT on 13 ACK/NAK input registers, met at SS. ftx_cluster (sign-off on port-route-4's views): setup -114.5 ps func slow (233 endpoints, the DLP inputs into the east registers and slice 6's fabric inputs), hold -22.1 ps func fast (`u_port1/phy_credit` and the APB read registers) | port-route-4, cluster-route-6 |
 | flit rate, slowest port | at least 281.6 Gb/s | 281.63 Gb/s | bench-4, `test=workload` |
 | NAK to first replayed beat | at most 8 cycles | 7 from an open boundary, 14 at the worst phase | bench-4, `test=nak` |
-| cells per partition | about 22,000 (ceiling 44,000) | 31,706 routed, with 1,972 hold delay cells | port-route-3 |
-| cells at the top | about 13,000 (ceiling 26,000) | 32,438 routed, 11,532 of them buffers | cluster-route-5 |
-| whole cluster | about 190,000 placed cells | 286,118 leaf cells in the flat netlist (each partition copy counted) | port-route-3, cluster-route-5 (`make flat-timing`) |
+| cells per partition | about 22,000 (ceiling 44,000) | 32,190 routed, with 2,245 hold delay cells | port-route-4 |
+| cells at the top | about 13,000 (ceiling 26,000) | 34,443 placed (20,400 logic cells), with 117 clock delay buffers | cluster-route-6 (sign-off `size`) |
+| whole cluster | about 190,000 placed cells | 291,995 leaf cells in the flat netlist (each partition copy counted) | port-route-4, cluster-route-6 (`make flat-timing`) |
 | SLVT share | at most 35% of cells | 25.1% partition, 26.2% top, 25.3% whole cluster | port-route-3, cluster-route-5 (`make targets`) |
-| partition utilization | 52% at start | 51.7% at start, 56% routed | port-route-3 |
+| partition utilization | 52% at start | 51.7% at start, 56% routed | port-route-4 |
 | outline | about 2.5:1, long edge south | 681.102 x 268.380 um (2.54:1); partition 80.352 x 245.700 um | cluster-route-5 |
 | top channels | at most 12 um | north 11.88 um, south 10.80 um, gaps 4.32 um | cluster-route-5 |
-| scan | four chains per partition, two `clk_link` and one `clk_apb` chain at the top | 1,578/1,579/1,579/1,579 per partition, every SRAM chip enable low through the shift; top chains shift; all on the routed databases | port-route-3, cluster-route-5 (`make checks`) |
-| mutants | 85% of 30, 70% of 20 in control | pass at both levels (sign-off `mutants`) | port-route-3, cluster-route-5 sign-off |
-| coverage | 90% of lines and branches | pass at both levels (sign-off `coverage`) | port-route-3, cluster-route-5 sign-off |
+| scan | four chains per partition, two `clk_link` and one `clk_apb` chain at the top | 1,578/1,579/1,579/1,579 per partition, every SRAM chip enable low through the shift; top chains shift; all on the routed databases | port-route-4, cluster-route-6 (`make checks`) |
+| mutants | 85% of 30, 70% of 20 in control | pass at both levels (sign-off `mutants`) | port-route-4 sign-off, CI function run of the top |
+| coverage | 90% of lines and branches | pass at both levels (sign-off `coverage`) | port-route-4 sign-off, CI function run of the top |
 | no unknown control output after reset | four-state run | none unknown | `make xcheck` |
-| sign-off | SIGNOFF PASS at both levels | ftx_port: 22 checks pass, routing, IR drop and DRC among them; slack (hold), clocks (port register skew) and electrical (one slew) fail, with rows in `signoff/pending`. ftx_cluster: 21 checks pass (equiv, rtl, routing, LVS, gatesim, bench, coverage, mutants, electrical and more); slack, macros (interim abstract), IR drop and clocks fail, rows in `signoff/pending`; its DRC (373 windows) and `levels` were stopped unfinished at landing, so the run is not in `runs/signoff.csv` (lines in `runs/cluster_route.rst`) | port-route-3, cluster-route-5 (`signoff run --record`) |
+| sign-off | SIGNOFF PASS at both levels | ftx_port: SIGNOFF FAIL, 24 checks pass (routing, DRC, LVS, IR drop, equiv, gatesim, crossings, coverage, mutants among them); slack (ACK/NAK hold at TT and FF) and clocks (port register skew at TT and FF) fail, rows in `signoff/pending`. ftx_cluster (DRC, mutants, coverage and bench left out): 16 checks pass (LVS, routing, gatesim, equiv, crossings, IR drop at 0.72%/1.02%); slack, clocks, electrical (one long net's slew) and macros (abstract of the previous partition run) fail, rows in `signoff/pending` | port-route-4 (`signoff run --record`), cluster-route-6 (`runs/cluster_route.rst`) |
 
 The runs and their records are in `runs/` (table in `runs/README.rst`). What is not met
 yet stands in `signoff/pending`, a row each with its figure.
@@ -99,35 +100,37 @@ Python 3; the layout pictures need `xvfb-run` (Debian package `xvfb`).
 
 Each failing sign-off item has its row in `signoff/pending`. Beyond those:
 
-- Hold on the partition's ACK/NAK inputs (-26.6 ps at the fast corner) and the spread of
-  its port registers' clock arrival (66.8 ps against 45.45 ps): the port-register step of
-  the tree (`flow/ftx_port/port_registers.tcl`) left the ACK/NAK group on a late leaf, and
-  hold repair after global routing stopped after 6 buffers. The partition sets no lowest
-  clock routing layer, so its clock wires may run on M2 and M3: its routed insertion
-  delay came out 32 ps longer than the tree stage's estimate.
-- The ECO stage (`make port-eco`, `make cluster-eco`, `flow/lib/eco.tcl`) repairs on the
-  extracted routed database and reroutes the changed nets, but its detailed routing went
-  over the whole block (the partition: 1,193 violations after a 25-minute first pass,
-  567 after the second) and was stopped for time at both levels. Its repairs alone took
-  the top's setup from -84.5 ps to -14.5 ps and its hold from -40.2 ps to -13.9 ps
-  (global-route estimates). Sign-off is of the flow's own routed databases (variant
-  `base`).
-- The top's setup on the DLP inputs (-82.9 ps, `rx_pN_dlp` into the east registers, with
-  hold buffers on the path) and hold on the ACK/NAK trunk into the partitions (-40.2 ps):
-  the top's tree was balanced against interim partition views from the partition's tree
-  database (insertion 329.5 ps slow), and on the routed views (361.5 ps) every
-  partition's flops come 44 to 114 ps after the top's mean.
-- The top was routed on the interim abstract, whose obstructions start 0.563 um further
-  east than the routed partition's; no top wire lies in that strip (checked on the top's
-  DEF), but sign-off's `macros` check compares the abstracts and fails.
-- Flat timing across the hierarchy (`make flat-timing`, routed levels): setup -162.9 ps
-  (func, slow) and hold -49.4 ps (fast); hold inside the partition copies -9.7 ps at
-  worst, against -18.0 ps in the partition's own final report (`runs/cluster_route.rst`).
-- Clock-arrival targets (`make targets`, routed levels, slow corner): the partitions'
-  clock pins lie within 52.9 ps of their mean (target 35 ps), and the top's port
-  registers within 125.6 ps of the flat mean (target 105 ps); the partitions' own port
-  registers meet theirs (8.2 ps and 56.9 ps). The top's insertion delay is 374.7 ps
-  against the 160 ps that the OCV share of the budget assumed.
+- Hold on the partition's ACK/NAK inputs (-27.2 ps at the fast corner): the flow's hold
+  repair stops on them with 100 ps of setup left. The ECO stage's delay cells
+  (`flow/lib/hold_cells.tcl`, `make port-eco`) took them to +0.8 ps on the extracted
+  database, but its detailed route of the 35 changed nets went over the whole partition
+  and still had 558 violations after 30 minutes, so it was stopped; sign-off is of the
+  flow's routed database (variant `base`). The ECO router needs a smaller window or the
+  routed guides before it can be the last stage.
+- The partition's port register skew passes at the slow corner since the port-register
+  step reads arrivals with a clock wire figure taken from the extracted tree, but fails
+  at TT (52.3 ps) and FF (57.5 ps): the step balances at the slow corner, and the free
+  registers drift later towards the fast one.
+- The top's setup on the DLP inputs (-114.5 ps) and its port register skew at the slow
+  corner (72.4 ps): the tree builder tapped the south east registers' buffer from a leaf
+  in the north channel, 280 um away, so these registers come about 180 ps ahead of the
+  budgets' reference at the slow corner and 60 ps after it at the fast one, and hold
+  repair put two delay cells on every DLP input. Each east register buffer needs a tap
+  in its own channel before the tree is built.
+- The top's group balance (`balance_clock_groups` in `flow/ftx_cluster/clock_report.tcl`)
+  added 117 BUFx4 delay buffers and brought the top's insertion delay to about 850 ps at
+  the slow corner, against the 160 ps that the OCV share of the budget assumed.
+- The top was routed on port-route-3's abstract; sign-off reads port-route-4's, whose
+  obstructions start 18 nm further in. The top needs its floorplan rebuilt on the
+  current abstract.
+- One net repair-buffered across the partition row on M7 has 630.8 ps of slew at its far
+  buffer; the clock slew at TT is 114.3 ps on 45 pins (cause not traced).
+- Flat timing across the hierarchy (`make flat-timing`, routed levels, renamed top
+  netlist): setup -145.6 ps (func, slow), hold -38.7 ps (func, fast) and -12.0 ps (shift,
+  slow); hold inside the partition copies -0.2 ps at the fast corner, where the partition
+  alone reads -27.2 ps on inputs that the top drives in the flat run.
+- The top's DRC and `levels` checks were not run in this pass (DRC takes hours at the
+  top's size).
 - Two mutants survive at the top's sign-off run (the check passes its thresholds): the
   slice's ready register in its occupancy sum, which only makes ready rise a cycle later
   after back-pressure, a timing the specification leaves free; and, new in this draw, a
@@ -135,10 +138,8 @@ Each failing sign-off item has its row in `signoff/pending`. Beyond those:
   (`fifo_sop_dw[3*start+:3] <= 3'(dw)`), which shows only behind a one-DW TLP, shorter
   than the 3-DW minimum of the fabric protocol, so no legal stimulus reaches it
   (`runs/bench.rst`).
-- The top's DRC and `levels` checks have not been read: the deck runs in 373 windows
-  over the top's die, and had finished 90 in an hour when the run was stopped.
-- Cell counts are over the plan's estimates (partition 31,706 against 22,000, top 32,438
-  against 13,000, whole cluster 286,118 against about 190,000).
+- Cell counts are over the plan's estimates (partition 32,190 against 22,000, whole
+  cluster 291,995 against about 190,000).
 - `make signoff` has not been run from a clean checkout in one piece; its stages were run
   one by one in this pass, with the top beside the partition (times in
   `runs/README.rst`).
