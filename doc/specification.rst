@@ -736,8 +736,13 @@ Clocking and scan
 ``clk_link`` enters at the north centre and runs along the north channel to each
 partition's clock pin, at the centre of its north edge, and to the top's registers.
 The top's tree is balanced against the partitions' insertion delay, taken from their
-timing views. ``clk_apb`` enters at the west and serves only the APB block at the west
-end of the north channel.
+timing views. After the tree is built, each clock group is delayed to the latest one at
+the slow corner: a partition counts from its pin arrival plus its view's insertion
+delay, and the top's groups are the ungated tree, the two east register buffers and
+each clock gate. The partitions hold most of the flat layout's registers, so this
+brings the top's registers to the mean arrival that every port budget counts from.
+``clk_apb`` enters at the west and serves only the APB block at the west end of the
+north channel.
 
 Inside a partition the SRAM clock pins hang on the same tree as the registers, so the
 SRAM clock edge and the ring's address registers are balanced like any other
@@ -784,7 +789,9 @@ Power
 =====
 
 Power comes down from M8 and M9 straps over the whole die, through M7, to each
-partition's M6 strap pins. A partition has M1/M2 rails and M5/M6 straps (M5 every
+partition's M6 strap pins. In the channels M7 feeds M6 straps every 5.4 um and M5
+straps every 5.4 um, which reach the rows' M1/M2 rails, the first and last rails beside
+a partition included. A partition has M1/M2 rails and M5/M6 straps (M5 every
 2.7 um, M6 every 5.4 um), with M5 straps across the SRAMs' M4 supply pins. Feed points are modelled as the footprints of
 the chip's bumps on M9, at most 50 um apart on each rail. Over the die that is a grid
 of at least 13 x 6 per rail (640/50 = 12.8 and 258/50 = 5.2, rounded up).
