@@ -219,6 +219,13 @@ views, one a corner        about 3 min
 ``signoff run``            31 min (-j 8)    see ``signoff.csv``
 =========================  ===============  ===============
 
+In the third pass (port-route-4 and cluster-route-6) the partition ran again from its
+tree and the top from its netlist, side by side (partition on 10 threads, top on 4 to
+5): partition tree with repair 24 min, global route 21 min 53 s, detailed route 1 h
+50 min (17.3 GB), final report 4 minutes; top tree 6 min 23 s, global route 27 min
+15 s, detailed route 2 h 5 min (8.5 GB), final report 5 min 50 s. Sign-off took 32
+minutes for the partition (-j 6) and 31 minutes for the top without DRC (-j 8).
+
 From an empty folder to both sign-off runs took about 5 hours of wall time, most of it
 in the two detailed routes, which ran at once. Run one after the other, as ``make
 signoff`` does, the stages above add up to about 6 h 30 min (sign-off included), and the
