@@ -36,10 +36,10 @@ routed partition, with its four SRAMs in two stacks, is in
 | cells per partition | about 22,000 (ceiling 44,000) | 32,190 routed, with 2,245 hold delay cells | port-route-4 |
 | cells at the top | about 13,000 (ceiling 26,000) | 34,443 placed (20,400 logic cells), with 117 clock delay buffers | cluster-route-6 (sign-off `size`) |
 | whole cluster | about 190,000 placed cells | 291,995 leaf cells in the flat netlist (each partition copy counted) | port-route-4, cluster-route-6 (`make flat-timing`) |
-| SLVT share | at most 35% of cells | 25.1% partition, 26.2% top, 25.3% whole cluster | port-route-3, cluster-route-5 (`make targets`) |
+| SLVT share | at most 35% of cells | 25.1% partition, 24.1% top, 25.0% whole cluster | port-route-4, cluster-route-6 (`make targets`) |
 | partition utilization | 52% at start | 51.7% at start, 56% routed | port-route-4 |
-| outline | about 2.5:1, long edge south | 681.102 x 268.380 um (2.54:1); partition 80.352 x 245.700 um | cluster-route-5 |
-| top channels | at most 12 um | north 11.88 um, south 10.80 um, gaps 4.32 um | cluster-route-5 |
+| outline | about 2.5:1, long edge south | 681.102 x 268.380 um (2.54:1); partition 80.352 x 245.700 um | cluster-route-6 (`make targets`) |
+| top channels | at most 12 um | north 11.88 um, south 10.80 um, gaps 4.32 um | cluster-route-6 (`make targets`) |
 | scan | four chains per partition, two `clk_link` and one `clk_apb` chain at the top | 1,578/1,579/1,579/1,579 per partition, every SRAM chip enable low through the shift; top chains shift; all on the routed databases | port-route-4, cluster-route-6 (`make checks`) |
 | mutants | 85% of 30, 70% of 20 in control | pass at both levels (sign-off `mutants`) | port-route-4 sign-off, CI function run of the top |
 | coverage | 90% of lines and branches | pass at both levels (sign-off `coverage`) | port-route-4 sign-off, CI function run of the top |
@@ -126,9 +126,10 @@ Each failing sign-off item has its row in `signoff/pending`. Beyond those:
 - One net repair-buffered across the partition row on M7 has 630.8 ps of slew at its far
   buffer; the clock slew at TT is 114.3 ps on 45 pins (cause not traced).
 - Flat timing across the hierarchy (`make flat-timing`, routed levels, renamed top
-  netlist): setup -145.6 ps (func, slow), hold -38.7 ps (func, fast) and -12.0 ps (shift,
-  slow); hold inside the partition copies -0.2 ps at the fast corner, where the partition
-  alone reads -27.2 ps on inputs that the top drives in the flat run.
+  netlist): setup -145.6 ps (func, slow), hold -38.7 ps (func, fast), -16.1 ps (shift,
+  fast) and -12.0 ps (shift, slow); hold inside the partition copies -0.2 ps at the fast
+  corner, where the partition alone reads -27.2 ps on inputs that the top drives in the
+  flat run.
 - The top's DRC and `levels` checks were not run in this pass (DRC takes hours at the
   top's size).
 - Two mutants survive at the top's sign-off run (the check passes its thresholds): the
