@@ -40,6 +40,7 @@ routed partition, with its four SRAMs in two stacks, is in
 | partition utilization | 52% at start | 51.7% at start, 56% routed | port-route-4 |
 | outline | about 2.5:1, long edge south | 681.102 x 268.380 um (2.54:1); partition 80.352 x 245.700 um | cluster-route-6 (`make targets`) |
 | top channels | at most 12 um | north 11.88 um, south 10.80 um, gaps 4.32 um | cluster-route-6 (`make targets`) |
+| clock arrival at port registers | partition clock pins within 35 ps of their mean; port registers within 105 ps of the flat mean | pass: partition pins within 19.5 ps, the partitions' port registers within 33.1 ps and the top's within 88.8 ps of the flat mean (750.4 ps) | port-route-4, cluster-route-6 (`make targets`) |
 | scan | four chains per partition, two `clk_link` and one `clk_apb` chain at the top | 1,578/1,579/1,579/1,579 per partition, every SRAM chip enable low through the shift; top chains shift; all on the routed databases | port-route-4, cluster-route-6 (`make checks`) |
 | mutants | 85% of 30, 70% of 20 in control | pass at both levels (sign-off `mutants`) | port-route-4 sign-off, CI function run of the top |
 | coverage | 90% of lines and branches | pass at both levels (sign-off `coverage`) | port-route-4 sign-off, CI function run of the top |
@@ -118,8 +119,9 @@ Each failing sign-off item has its row in `signoff/pending`. Beyond those:
   repair put two delay cells on every DLP input. Each east register buffer needs a tap
   in its own channel before the tree is built.
 - The top's group balance (`balance_clock_groups` in `flow/ftx_cluster/clock_report.tcl`)
-  added 117 BUFx4 delay buffers and brought the top's insertion delay to about 850 ps at
-  the slow corner, against the 160 ps that the OCV share of the budget assumed.
+  added 117 BUFx4 delay buffers. The top's tree now reaches the partitions' clock pins at
+  488.6 ps and the registers at about 850 ps (slow corner), against the 160 ps of top
+  insertion that the OCV share of the budget assumed.
 - The top was routed on port-route-3's abstract; sign-off reads port-route-4's, whose
   obstructions start 18 nm further in. The top needs its floorplan rebuilt on the
   current abstract.
