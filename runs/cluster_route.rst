@@ -550,3 +550,22 @@ port register skew SS / TT / FF        157.9 / 110.0 / 81.9 72.4 / pass / pass
 clock slew at TT                       108.3 ps, 47 pins    114.3 ps, 45 pins
 data slew                              pass                 630.8 ps, 4 pins
 =====================================  ===================  ===================
+
+Own checks on the third pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On port-route-4 and the renamed cluster-route-6 (the first flat run read the old netlist
+and SPEF and failed its annotation check with 75 drivers unannotated)::
+
+   scan shift: 0 of 4 chains failed                       (partition)
+   scan shift: 0 of 35 chains failed                      (top)
+   func   slow      -145.6      -20.6               22.4 FAIL
+   FAIL  worst hold slack -38.7 ps                        (func, fast; inside the copies -0.2 ps)
+   FAIL  worst hold slack -16.1 ps                        (shift, fast)
+   pass  top: partition clock pins within 19.5 ps of their mean 488.6 ps (at most 35)
+   pass  flat: 2072 port registers in the partitions within 33.1 ps of the mean arrival 750.4 ps (at most 105)
+   pass  flat: 2544 port registers in the top within 88.8 ps of the mean arrival 750.4 ps (at most 105)
+   pass  SLVT 25.0% of 291963 cells, whole cluster, each copy counted (at most 35%)
+
+The clock-arrival targets, which failed on cluster-route-5 (52.9 and 125.6 ps), pass
+after the group balance.
