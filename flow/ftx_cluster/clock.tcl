@@ -40,8 +40,24 @@ if {![info exists ::cluster_tree_pending]} {
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block clk_east_$channel]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $clock_net
     [$buffer findITerm Y] connect $net
+    if {$channel eq "north"} {
+      [$buffer findITerm A] connect $clock_net
+    } else {
+      # South feed from the north channel
+      # Left to the tree builder, this buffer hung on a north leaf with three other loads
+      # and came 60 to 75 ps early at the slow corner. A strong buffer of its own drives
+      # the crossing on M7, and the tree builder taps it among the north channel's sinks.
+      set partition_top [[[$block findInst u_port0] getBBox] yMax]
+      set feed [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clkfeed_east_south]
+      $feed setLocation [expr {$x / [llength $pins]}] [expr {$partition_top + 2 * [[[lindex [$block getRows] 0] getBBox] dy]}]
+      $feed setPlacementStatus PLACED
+      set feed_net [odb::dbNet_create $block clk_east_south_feed]
+      $feed_net setSigType CLOCK
+      [$feed findITerm A] connect $clock_net
+      [$feed findITerm Y] connect $feed_net
+      [$buffer findITerm A] connect $feed_net
+    }
     foreach pin $pins {
       $pin disconnect
       $pin connect $net
@@ -54,6 +70,53 @@ if {![info exists ::cluster_tree_pending]} {
 # Port budgets from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(CLUSTER_TIMING_SDC)
+estimate_parasitics -placement
+
+# Leaf buffers amid their registers
+# The router treats a net that reaches register clock pins as a signal net, on M2 to M4.
+# A leaf buffer left 95 um from sparse registers gave 114 ps of clock slew at TT, so each
+# such buffer over 10 um from its loads moves to their centre, and the net above it takes
+# the distance on M5 to M7.
+proc centre_leaf_buffers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    set leaf 1
+    foreach pin [$net getITerms] {
+      if {[$pin getInst] eq $inst} continue
+      set load [$pin getInst]
+      set master [[$load getMaster] getName]
+      if {[$load getMaster] ne "NULL" && [[$load getMaster] isBlock]} { set leaf 0; break }
+      if {![regexp {^(SDFH|DFF|ICG|DHL|DLL)} $master]} { set leaf 0; break }
+      lappend loads $pin
+    }
+    if {!$leaf || ![llength $loads] || [llength [$net getBTerms]]} continue
+    set x 0.0
+    set y 0.0
+    foreach pin $loads {
+      set box [$pin getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set x [expr {round($x / [llength $loads])}]
+    set y [expr {round($y / [llength $loads])}]
+    lassign [$inst getLocation] x0 y0
+    set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
+    if {$distance <= 10.0} continue
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+    $inst setPlacementStatus PLACED
+    puts [format "clock: %s moved %.1f um to the centre of its %d loads" [$inst getName] $distance [llength $loads]]
+    incr moved
+  }
+  puts "clock: $moved leaf buffers moved to their loads"
+}
+centre_leaf_buffers
+detailed_placement
 estimate_parasitics -placement
 
 # Every clock group to the partitions' flops (clock_report.tcl)

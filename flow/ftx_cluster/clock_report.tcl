@@ -206,6 +206,16 @@ proc delay_group {group count buffer} {
   }
 }
 
+# Parasitics again after buffers went in: the placement estimate after the tree, or
+# global routing's after it (clock_grt.tcl, which sets ::clock_refresh_command)
+proc clock_refresh {} {
+  if {[info exists ::clock_refresh_command]} {
+    {*}$::clock_refresh_command
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
 proc balance_clock_groups {buffer {corner slow}} {
   set ::clock_group_buffers [dict create]
   set insertion [partition_insertion $corner]
@@ -221,24 +231,24 @@ proc balance_clock_groups {buffer {corner slow}} {
     dict set before [lindex $group 0] [group_arrival $group $insertion]
   }
 
-  # One buffer's delay, measured on the earliest group
-  set earliest [lindex [lsort -real -index 0 [lmap group $groups {list [group_arrival $group $insertion] $group}]] 0]
-  lassign $earliest start group
-  delay_group $group 1 $buffer
-  estimate_parasitics -placement
-  set step [expr {max(5.0, [group_arrival $group $insertion] - $start)}]
-  puts [format "clock_report: one %s ahead of a clock input adds %.1f ps" $buffer $step]
-
-  # Whole buffers up to the target, then one more where the rest exceeds half a buffer
-  foreach pass {1 2} {
+  # Rounds of buffers, each group measured again after every round
+  # One buffer measured alone misleads: ahead of a heavy pin it also unloads the driver
+  # above, and a 7.9 ps figure put three times too many buffers everywhere. A round adds
+  # four fifths of each gap at a nominal 25 ps a buffer, and later rounds close the rest.
+  set step 25.0
+  for {set round 1} {$round <= 4} {incr round} {
+    set added 0
     foreach group $groups {
       set gap [expr {$target - [group_arrival $group $insertion]}]
-      set count [expr {$pass == 1 ? int(floor($gap / $step)) : ($gap > $step / 2 ? 1 : 0)}]
+      set count [expr {$round == 1 ? int(floor(0.8 * $gap / $step)) : int(round($gap / $step))}]
       if {$count > 0} {
         delay_group $group $count $buffer
+        incr added $count
       }
     }
-    estimate_parasitics -placement
+    clock_refresh
+    puts "clock_report: round $round, $added buffers"
+    if {!$added} break
   }
 
   set total 0

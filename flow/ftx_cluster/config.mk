@@ -117,6 +117,8 @@ export SLEW_MARGIN = 20
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(CLUSTER_FLOW)/global_route.tcl
+# clock groups balanced again on global-route parasitics, then timing repaired once more
+export POST_GLOBAL_ROUTE_TCL = $(CLUSTER_FLOW)/clock_grt.tcl
 # what the router leaves after pass 12 goes to the ECO stage
 export DETAILED_ROUTE_END_ITERATION = 12
 # fillers only, as in the partition: decap placed after routing can break spacing to the
