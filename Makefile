@@ -11,6 +11,9 @@ PROJECT := $(CURDIR)
 # Port partition
 PORT_WORK ?= $(PROJECT)/build/ftx_port
 PORT_RESULTS = $(PORT_WORK)/results/asap7/ftx_port/base
+# The partition variant that the top's views, sign-off and the project's own checks read:
+# base (the flow's routed run) until an ECO run (port-eco, variant eco) has routed clean.
+PORT_VARIANT ?= base
 PORT_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/flow/ftx_port/config.mk \
             WORK_HOME=$(PORT_WORK) NUM_CORES=$(THREADS)
 
@@ -44,12 +47,16 @@ PORT_ECO_RESULTS = $(PORT_WORK)/results/asap7/ftx_port/eco
 # Delay cells at the hold misses (flow/lib/hold_cells.tcl) and no other repair unless
 # ECO_REPAIRS names them (design, setup, hold): each resized cell is one more net to route.
 ECO_REPAIRS ?= none
+# On a routed database the detailed router keeps every wired net through passes 0 to 2
+# and routes only the others, but each pass still sweeps the whole partition (20 minutes
+# on 10 threads). Its repair passes then work near the markers.
 port-eco:
 	$(PORT_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_BASE=$(PORT_RESULTS) ECO_DRC_REPORT=$(PORT_WORK)/reports/asap7/ftx_port/base/5_route_drc.rpt \
 	  ECO_GRT_TCL=$(PROJECT)/flow/ftx_port/global_route.tcl \
 	  ECO_PRE_TCL=$(PROJECT)/flow/lib/hold_cells.tcl ECO_REPAIRS='$(ECO_REPAIRS)'
 	$(PORT_ORFS) FLOW_VARIANT=eco do-finish do-gds
+	$(PORT_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl RUN_LOG_NAME_STEM=net_names
 
 port-report: port-place
 	$(PORT_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/ftx_port/report_place.tcl RUN_LOG_NAME_STEM=report_place
@@ -145,7 +152,7 @@ SIGNOFF_OUT := build/signoff
 .PHONY: signoff signoff-build signoff-checks
 
 # The routed databases of the flow itself (variant base) are signed off; the ECO stage
-# (port-eco, cluster-eco) has not yet finished a run and is left out.
+# (port-eco, cluster-eco) has not yet finished a routed run and is left out.
 signoff-build:
 	$(MAKE) port-final
 	$(MAKE) port-views
@@ -155,7 +162,7 @@ signoff-build:
 signoff-checks:
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
-	signoff run -j $(THREADS) signoff/ftx_port.toml --out $(SIGNOFF_OUT)/ftx_port || status=1; \
+	signoff run -j $(THREADS) signoff/ftx_port.toml -D variant=$(PORT_VARIANT) --out $(SIGNOFF_OUT)/ftx_port || status=1; \
 	signoff run -j $(THREADS) signoff/ftx_cluster.toml --out $(SIGNOFF_OUT)/ftx_cluster || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) flat-timing || status=1; \

@@ -1,7 +1,7 @@
 # Scan shift and four-state checks, included by the Makefile
 
 CHECKS_WORK ?= build/checks
-SCAN_PORT_DB ?= build/ftx_port/results/asap7/ftx_port/base/6_final.odb
+SCAN_PORT_DB ?= build/ftx_port/results/asap7/ftx_port/$(PORT_VARIANT)/6_final.odb
 SCAN_CLUSTER_DB ?= build/ftx_cluster/results/asap7/ftx_cluster/base/6_final.odb
 
 .PHONY: checks checks-bad scan-shift-port scan-shift-cluster xcheck \

@@ -3,7 +3,7 @@
 CHECKS_TIMING_WORK ?= build/checks_timing
 CHECKS_TIMING_THREADS := 2
 CHECKS_TOP_FINAL ?= build/ftx_cluster/results/asap7/ftx_cluster/base
-CHECKS_PORT_FINAL ?= build/ftx_port/results/asap7/ftx_port/base
+CHECKS_PORT_FINAL ?= build/ftx_port/results/asap7/ftx_port/$(PORT_VARIANT)
 
 # Netlists and parasitics: the flow's own, written by its final report with the kit's
 # extraction rules
@@ -11,7 +11,7 @@ FLAT_TOP_NETLIST ?= $(CHECKS_TOP_FINAL)/6_final.v
 FLAT_PORT_NETLIST ?= $(CHECKS_PORT_FINAL)/6_final.v
 FLAT_TOP_SPEF ?= $(CHECKS_TOP_FINAL)/6_final.spef
 FLAT_PORT_SPEF ?= $(CHECKS_PORT_FINAL)/6_final.spef
-FLAT_PORT_REPORT ?= build/ftx_port/logs/asap7/ftx_port/base/6_report.log
+FLAT_PORT_REPORT ?= build/ftx_port/logs/asap7/ftx_port/$(PORT_VARIANT)/6_report.log
 FLAT_CLOCKS ?= propagated
 
 TARGETS_TOP_DB ?= $(CHECKS_TOP_FINAL)/6_final.odb

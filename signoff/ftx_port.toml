@@ -2,10 +2,14 @@
 include = "signoff/ftx_port.limits.toml"
 design = "designs/ftx_port.json"
 
+# base: the flow's routed run; eco: the same run after the ECO stage (make port-eco)
+[vars]
+variant = "base"
+
 [files]
 synth = "build/ftx_port/results/asap7/ftx_port/base/1_2_yosys.v"
-odb = "build/ftx_port/results/asap7/ftx_port/base/6_final.odb"
-gds = "build/ftx_port/results/asap7/ftx_port/base/6_final.gds"
+odb = "build/ftx_port/results/asap7/ftx_port/$variant/6_final.odb"
+gds = "build/ftx_port/results/asap7/ftx_port/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -24,7 +24,7 @@ CLUSTER_ORFS = OMP_NUM_THREADS=$(CLUSTER_THREADS) $(MAKE) -f $(FLOW_HOME)/Makefi
 # PORT_VIEW_STAGE=4_cts (with a PORT_VIEWS folder of its own) writes interim views from
 # the partition's tree.
 PORT_VIEW_STAGE ?=
-# PORT_VARIANT=eco takes them from the partition's ECO variant.
+# PORT_VARIANT (Makefile) names the partition's variant they come from.
 PORT_VARIANT ?= base
 PORT_VIEW_RESULTS = $(PORT_WORK)/results/asap7/ftx_port/$(PORT_VARIANT)
 PORT_VIEW_DB = $(if $(PORT_VIEW_STAGE),$(PORT_VIEW_RESULTS)/$(PORT_VIEW_STAGE).odb,$(firstword $(wildcard $(PORT_VIEW_RESULTS)/6_final.odb $(PORT_VIEW_RESULTS)/3_place.odb)))

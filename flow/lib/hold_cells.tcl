@@ -36,7 +36,7 @@ for {set round 1} {$round <= 6} {incr round} {
     set box [$iterm getBBox]
     set xy [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
     insert_buffer -buffer_cell $hold_cell -net [get_nets -of_objects $pin] -load_pins $pin \
-      -location $xy -buffer_name hold_eco -net_name hold_eco
+      -location $xy -buffer_name hold_eco -net_name hold_eco_net
     lappend ::eco_movable [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]]
     incr inserted
   }
