@@ -740,7 +740,14 @@ timing views. After the tree is built, each clock group is delayed to the latest
 the slow corner: a partition counts from its pin arrival plus its view's insertion
 delay, and the top's groups are the ungated tree, the two east register buffers and
 each clock gate. The partitions hold most of the flat layout's registers, so this
-brings the top's registers to the mean arrival that every port budget counts from.
+brings the top's registers to the mean arrival that every port budget counts from. The
+groups are measured again after global routing, whose parasitics know each clock wire's
+layers, and early groups get more delay there.
+
+The south channel's east registers are the only clocked cells south of the partitions.
+Their buffer is fed by a strong buffer of its own in the north channel, straight above
+them, and that one net crosses the partition row. Every net that crosses the row runs on
+M7, since M1 to M6 are blocked over the row outside the partitions' pin edges.
 ``clk_apb`` enters at the west and serves only the APB block at the west end of the
 north channel.
 

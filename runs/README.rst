@@ -190,6 +190,26 @@ what followed.
      - 0 (router)
      -
      - ``cluster_route.rst``
+   * - port-eco on port-route-4
+     - ftx_port
+     - ECO, one router pass; not signed off
+     - +1.7
+     - 0
+     - +0.8
+     - 0
+     - 559 (router; 6 shorts)
+     -
+     - ``port_route.rst``
+   * - cluster-route-7
+     - ftx_cluster
+     - GDS
+     - -37.2
+     -
+     - -13.1
+     - 0
+     - 0 (router)
+     -
+     - ``cluster_route.rst``
 
 Hold is at the fast corner from the clock tree on. The figures of clock-tree and
 global-route rows are the flow's own, with placement or global-route parasitics; the
@@ -225,6 +245,12 @@ tree and the top from its netlist, side by side (partition on 10 threads, top on
 50 min (17.3 GB), final report 4 minutes; top tree 6 min 23 s, global route 27 min
 15 s, detailed route 2 h 5 min (8.5 GB), final report 5 min 50 s. Sign-off took 32
 minutes for the partition (-j 6) and 31 minutes for the top without DRC (-j 8).
+
+In the fourth pass the top ran alone from synthesis on 8 threads (cluster-route-7):
+synthesis to placement 19 minutes, tree 6 min 44 s, global route 61 minutes (36 of them
+the second clock balance and its repair), detailed route 1 h 49 min (9.0 GB), fill,
+final report and GDS 8 minutes. Its sign-off without DRC, mutants and coverage took
+35 minutes (-j 8).
 
 From an empty folder to both sign-off runs took about 5 hours of wall time, most of it
 in the two detailed routes, which ran at once. Run one after the other, as ``make

@@ -569,3 +569,110 @@ and SPEF and failed its annotation check with 75 drivers unannotated)::
 
 The clock-arrival targets, which failed on cluster-route-5 (52.9 and 125.6 ps), pass
 after the group balance.
+
+cluster-route-7
+---------------
+
+The top from synthesis again, on port-route-4's routed views, so that its floorplan uses
+the current abstract, on 8 threads. Each change answers a finding of cluster-route-6.
+
+* The south channel's east registers get a clock feed of their own: a BUFx16f
+  (``clkfeed_east_south``) in the north channel above them, which the tree builder taps
+  among the north channel's sinks, drives the crossing alone.
+* The router treats a clock net that reaches register pins as a signal net, on M2 to M4.
+  The tree stage now moves each leaf buffer that stands more than 10 um from its loads to
+  their centre; 7 buffers of the ungated tree moved 15.0 to 54.6 um.
+* The clock groups are balanced in rounds. The first tree of this run measured one
+  buffer's delay ahead of the earliest group as 7.9 ps (it also unloaded the driver
+  above), put 445 buffers in, and left every group 18 to 512 ps after the target, so that
+  run was stopped. In rounds of four fifths of each gap at a nominal 25 ps a buffer, 96
+  and then 42 buffers put every group within -11.0 to +11.5 ps of the target (908.5 ps
+  at SS).
+* M1 to M6 are blocked over the partition row. Blocked over the gaps alone, global
+  routing crossed the row in the strips along the partitions' own side edges, outside
+  their abstracts' obstructions, and M7 carried nothing; that global route was stopped.
+  Blocked over the whole row, 2 um short of the partitions' pin edges, the crossings took
+  M7 (2,157 of 506,707 in demand) with no overflow.
+* After the flow's global-route repair, ``flow/ftx_cluster/clock_grt.tcl`` measures the
+  groups again on global-route parasitics. The south east registers were now the latest
+  group, and the others 44 to 79 ps ahead of them; 79 buffers in two rounds brought every
+  group within -12.0 to +14.5 ps, and timing was repaired once more.
+
+The tree stage ended at -0.2 ps of setup and -12.6 ps of hold (margins 20 and 10 ps). At
+global route, the repair after the second balance left::
+
+   final |  126 |  110 |  0 |  0 |  0 | -0.0% |   17.255 | ... | u_port5/phy_credit
+   tns max 0.00
+   wns max 0.00
+   worst slack min -42.49
+
+The hold repair spent 30 minutes on the DLP inputs into the south east registers at the
+fast corner and stopped at -42.5 ps (RSZ-0064). Detailed routing converged to no
+violation in 1 h 41 min (11,216 violations after pass 0, 1,131, 674, 6 and 0; peak
+9.0 GB). The flow's final report on the extracted parasitics, with its own SDC::
+
+   u_east7.dlp[4]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L) 1672.28 1709.46  -37.18 (VIOLATED)
+   u_slice0/pin_entry[218]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  971.78  958.73  -13.06 (VIOLATED)
+
+Stage times: synthesis to placement 19 minutes, tree 6 min 44 s, global routing 61
+minutes (36 of them the second balance and its repair), detailed routing 1 h 49 min,
+fill, final report and GDS 8 minutes.
+
+``signoff run -j 8 signoff/ftx_cluster.toml --only ...`` on port-route-4's routed views,
+leaving out DRC (hours at the top's size) and mutants and coverage, which CI runs on the
+frozen RTL, took 35 minutes::
+
+   SIGNOFF FAIL ftx_cluster (not signed off): 21 passed; failed: macros, slack, levels; open: clocks, electrical
+   fail setup/func/SS: -0.058389 ns (at least 0), rx_p7_dlp[4] to u_east7.dlp[4]$_SDFF_PN0_/D; 258 of 17076 endpoints miss, by 3.705 ns in all
+   fail hold/func/FF: -0.031852 ns (at least 0), phy_p2_credit to u_port2/phy_credit; 171 of 16972 endpoints miss, by 0.4674 ns in all
+   fail hold/func/TT: -0.013561 ns (at least 0), phy_p2_credit to u_port2/phy_credit; 8 of 16972 endpoints miss
+   fail hold/func/SS: -0.004587 ns (at least 0), u_slice4/spill_valid$_SDFF_PN0_/QN to u_slice4/head_entry[89]$_DFF_P_/D; 4 of 16972 endpoints miss
+   fail port_skew/func/SS/clk_link: 0.048954 ns (at most 0.04545), u_east2.dlp[25]$_SDFF_PN0_/CLK at 0.8666, mean 0.9156; 88 of 2545 port registers over
+   fail slew/func/TT: 133.64 ps (at most 60), u_slice3/credits[2]$_SDFF_PN0_/CLK; 18 of 7180 pins over
+   fail slew/func/SS: 59 pins over; worst wire11353/A 0.3742 ns (at most 0.32), wire11449/A 0.3664 ns (at most 0.32)
+   fail pending/lef/ftx_port: nothing fails under the pending row ftx_cluster:macros:lef/ftx_port: remove the row
+   fail ftx_port: build/signoff/ftx_port/report.json says FAIL
+
+The abstract check now passes, since the floorplan was made on the current abstract, and
+the stale row is removed. ``levels`` fails because the partition's own run fails. The
+bench ran in this run, so ``goals`` passes. LVS, routing, gate-level simulation,
+equivalence, crossings and IR drop (1.25% at worst, limit 2%) pass.
+
+The long data net of cluster-route-6 now crosses on M7, and it is no longer the worst
+slew, but every crossing of the row is now about 247 um of M7 without a repeater, and
+59 pins read 320 to 374 ps of slew at the slow corner. A crossing needs a repeater
+halfway, which needs rows in the gaps between partitions, and the floorplan keeps those
+gaps free of cells. The south east registers came 49 ps ahead of the mean at SS once
+extracted, although the second balance put their group at the target on global-route
+parasitics, and the DLP inputs into them miss setup by up to 58 ps. The fast-corner hold
+misses are the PHY credit inputs (8) and fabric inputs into the slices' pin registers
+(162, -11.3 ps at worst).
+
+=====================================  ===================  ===================
+Item                                   cluster-route-6      cluster-route-7
+=====================================  ===================  ===================
+setup, slow corner                     -114.5 ps, 235 ends  -58.4 ps, 258 ends
+hold, fast corner                      -22.1 ps, 5 ends     -31.9 ps, 171 ends
+hold, typical and slow corners         pass                 -13.6 / -4.6 ps
+port register skew SS / TT / FF        72.4 / pass / pass   49.0 / pass / pass
+clock slew at TT                       114.3 ps, 45 pins    133.6 ps, 18 pins
+data slew, slow corner                 630.8 ps, 4 pins     374.2 ps, 59 pins
+partition abstract                     fail                 pass
+static drop, worst rail                1.02%                1.25%
+=====================================  ===================  ===================
+
+Own checks on cluster-route-7 and port-route-4: the scan shift of the top passes (35
+chains), and every target passes, the clock-arrival ones included::
+
+   pass  flat: 2544 port registers in the top within 75.1 ps of the mean arrival 861.0 ps (at most 105; worst u_slice3/pin_entry[82]$_DFF_P_/CLK (fab_p3_data[82]))
+   pass  SLVT 23.5% of 37826 cells, top (at most 35%)
+   FAIL  worst setup slack -135.4 ps                     (flat, func, slow)
+   FAIL  worst hold slack -46.7 ps                       (flat, func, slow)
+   note  hold inside the partition copies 22.5 ps at worst
+
+The flat run's worst setup path is the top's port reset register into
+``u_port7/port_rst_n``, through two HB4xp67 delay cells that the partition's own hold
+repair put on its ``rst_n`` input (313 ps in the first): the partition's reset budget
+(0 to 400 ps) and the top's long reset wire do not add up. Its worst hold path is a
+fabric input into a slice's pin register (``fab_p0_data[218]``), -48.2 ps at the fast
+corner. The shift-mode flat runs had not finished when this record was written.

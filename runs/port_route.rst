@@ -489,3 +489,42 @@ slew                                   336.8 ps (one pin)   pass
 The electrical check failed only on the pending rows that no longer match a failure,
 which are now removed. Routing, DRC, LVS, IR drop, equivalence, gate-level simulation,
 crossings, coverage and mutants pass.
+
+ECO runs on port-route-4
+------------------------
+
+The ECO stage again, on port-route-4's routed database, this time stopping the detailed
+router after its first pass to read what it reports. The 22 delay cells of the earlier
+run went in as before, and the router, on 6 threads, took 24 minutes for the pass::
+
+   eco: 35 nets to route again
+   [INFO DRT-0199]   Number of violations = 559.
+       553 violation type: Metal Spacing
+         6 violation type: Short
+
+The spacing markers lie all over the partition, between clock nets that the ECO did not
+touch (clock-gate outputs and the first levels of the tree) and the VDD and VSS rails.
+The same wires passed sign-off's routing check in port-route-4, which runs the router's
+checker afresh. We read the router's source: on a database that already has wires, its
+passes 0 to 2 keep every wired net as it is and route only the nets without wires, and
+every pass still visits the whole block, which is why a pass costs as much as in the
+full run. The six shorts are real. Four lie beside the new cells at the partition's
+north-east corner, where the ACK/NAK input registers stand, between two delay-cell nets
+and the wires of their neighbours; the other two lie on the new route of one rerouted net.
+
+Two findings of this run stand:
+
+* The abstract written from the ECO database is identical to port-route-4's, so an ECO
+  of this size leaves the top's floorplan valid.
+* The final report read 21 nets without parasitics (``pin hold_eco9824:10 not found``),
+  because ``insert_buffer`` had given each delay cell and its net the same name. The nets
+  are now named ``hold_eco_net*``, and ``make port-eco`` ends with ``flow/lib/net_names.tcl``.
+  The final report of this database read hold +0.8 ps at the fast corner and +19.4 ps at
+  the slow one, without those 21 nets.
+
+A second attempt took both nets of each short off and ran the router's first pass again.
+That made it worse: 9 nets rerouted gave 1,167 markers and 28 nets in shorts, so the
+rounds were dropped from ``eco.tcl``. A third attempt with the router's full ten passes
+was stopped in its second pass, after 66 minutes, to give the top's detailed route the
+cores. None of these databases was signed off. The partition's signed database is still
+port-route-4 (variant ``base``), and ``make port-eco`` runs the full passes.
