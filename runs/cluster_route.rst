@@ -668,11 +668,16 @@ chains), and every target passes, the clock-arrival ones included::
    pass  SLVT 23.5% of 37826 cells, top (at most 35%)
    FAIL  worst setup slack -135.4 ps                     (flat, func, slow)
    FAIL  worst hold slack -46.7 ps                       (flat, func, slow)
-   note  hold inside the partition copies 22.5 ps at worst
+   note  hold inside the partition copies 22.5 ps at worst      (slow; -0.2 ps at the fast corner)
 
 The flat run's worst setup path is the top's port reset register into
 ``u_port7/port_rst_n``, through two HB4xp67 delay cells that the partition's own hold
 repair put on its ``rst_n`` input (313 ps in the first): the partition's reset budget
 (0 to 400 ps) and the top's long reset wire do not add up. Its worst hold path is a
 fabric input into a slice's pin register (``fab_p0_data[218]``), -48.2 ps at the fast
-corner. The shift-mode flat runs had not finished when this record was written.
+corner. All four flat runs::
+
+   func   slow      -135.4      -46.7               22.5 FAIL
+   func   fast       146.6      -48.2               -0.2 FAIL
+   shift  slow       378.2      -37.4               22.5 FAIL
+   shift  fast       620.7      -25.3               -0.2 FAIL

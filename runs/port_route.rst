@@ -510,7 +510,8 @@ passes 0 to 2 keep every wired net as it is and route only the nets without wire
 every pass still visits the whole block, which is why a pass costs as much as in the
 full run. The six shorts are real. Four lie beside the new cells at the partition's
 north-east corner, where the ACK/NAK input registers stand, between two delay-cell nets
-and the wires of their neighbours; the other two lie on the new route of one rerouted net.
+and the wires of their neighbours. The other two lie on the new route of one rerouted
+net.
 
 Two findings of this run stand:
 

@@ -131,7 +131,8 @@ Each failing sign-off item has its row in `signoff/pending`. Beyond those:
 - Flat timing across the hierarchy (`make flat-timing`, port-route-4 and
   cluster-route-7): setup -135.4 ps (func, slow) from the top's port reset register
   through two delay cells at the partition's `rst_n` input, hold -48.2 ps (func, fast)
-  on a fabric input; hold inside the partition copies +22.5 ps at the slow corner.
+  on a fabric input, -37.4 and -25.3 ps in shift (slow, fast); hold inside the partition
+  copies -0.2 ps at the fast corner.
 - The top's DRC check was not run in this pass (hours at the top's size).
 - Two mutants survive at the top's sign-off run (the check passes its thresholds): the
   slice's ready register in its occupancy sum, which only makes ready rise a cycle later
