@@ -14,10 +14,12 @@ PORT_RESULTS = $(PORT_WORK)/results/asap7/ftx_port/base
 # The partition variant that the top's views, sign-off and the project's own checks read:
 # base (the flow's routed run) until an ECO run (port-eco, variant eco) has routed clean.
 PORT_VARIANT ?= base
+# The top's variant alike: base, or eco once cluster-eco has routed clean
+CLUSTER_VARIANT ?= base
 PORT_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/flow/ftx_port/config.mk \
             WORK_HOME=$(PORT_WORK) NUM_CORES=$(THREADS)
 
-.PHONY: port-synth port-floorplan port-place port-cts port-route port-final port-eco port-report port-size \
+.PHONY: port-synth port-floorplan port-place port-cts port-route port-final port-eco port-eco2 port-report port-size \
         port-images port-route-image port-check check-floorplan check-place port-early clean-port
 
 port-synth:
@@ -47,6 +49,10 @@ PORT_ECO_RESULTS = $(PORT_WORK)/results/asap7/ftx_port/eco
 # Delay cells at the hold misses (flow/lib/hold_cells.tcl) and no other repair unless
 # ECO_REPAIRS names them (design, setup, hold): each resized cell is one more net to route.
 ECO_REPAIRS ?= none
+# The partition's edits (flow/ftx_port/eco_clock.tcl: a wide clock net, then delay cells)
+# take setup at SS a few ps under zero on two fabric inputs: setup repair to a 5 ps margin.
+PORT_ECO_REPAIRS ?= setup
+PORT_ECO_SETUP_SLACK_MARGIN ?= 5
 # On a routed database the detailed router keeps every wired net through passes 0 to 2
 # and routes only the others, but each pass still sweeps the whole partition (20 minutes
 # on 10 threads). Its repair passes then work near the markers.
@@ -54,9 +60,22 @@ port-eco:
 	$(PORT_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_BASE=$(PORT_RESULTS) ECO_DRC_REPORT=$(PORT_WORK)/reports/asap7/ftx_port/base/5_route_drc.rpt \
 	  ECO_GRT_TCL=$(PROJECT)/flow/ftx_port/global_route.tcl \
-	  ECO_PRE_TCL=$(PROJECT)/flow/lib/hold_cells.tcl ECO_REPAIRS='$(ECO_REPAIRS)'
+	  ECO_PRE_TCL=$(PROJECT)/flow/ftx_port/eco_clock.tcl ECO_REPAIRS='$(PORT_ECO_REPAIRS)' \
+	  ECO_SETUP_SLACK_MARGIN=$(PORT_ECO_SETUP_SLACK_MARGIN)
 	$(PORT_ORFS) FLOW_VARIANT=eco do-finish do-gds
 	$(PORT_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl RUN_LOG_NAME_STEM=net_names
+
+# A second round on the first round's routed database (flow/ftx_port/eco_round2.tcl),
+# variant eco2
+PORT_ECO2_RESULTS = $(PORT_WORK)/results/asap7/ftx_port/eco2
+port-eco2:
+	$(PORT_ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(PROJECT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_BASE=$(PORT_ECO_RESULTS) ECO_DRC_REPORT=$(PORT_WORK)/reports/asap7/ftx_port/eco/5_route_drc.rpt \
+	  ECO_GRT_TCL=$(PROJECT)/flow/ftx_port/global_route.tcl \
+	  ECO_PRE_TCL=$(PROJECT)/flow/ftx_port/eco_round2.tcl ECO_REPAIRS='$(PORT_ECO_REPAIRS)' \
+	  ECO_SETUP_SLACK_MARGIN=$(PORT_ECO_SETUP_SLACK_MARGIN)
+	$(PORT_ORFS) FLOW_VARIANT=eco2 do-finish do-gds
+	$(PORT_ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl RUN_LOG_NAME_STEM=net_names
 
 port-report: port-place
 	$(PORT_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/ftx_port/report_place.tcl RUN_LOG_NAME_STEM=report_place
@@ -163,7 +182,7 @@ signoff-checks:
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	signoff run -j $(THREADS) signoff/ftx_port.toml -D variant=$(PORT_VARIANT) --out $(SIGNOFF_OUT)/ftx_port || status=1; \
-	signoff run -j $(THREADS) signoff/ftx_cluster.toml --out $(SIGNOFF_OUT)/ftx_cluster || status=1; \
+	signoff run -j $(THREADS) signoff/ftx_cluster.toml -D variant=$(CLUSTER_VARIANT) --out $(SIGNOFF_OUT)/ftx_cluster || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) targets || status=1; \

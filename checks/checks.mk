@@ -2,7 +2,7 @@
 
 CHECKS_WORK ?= build/checks
 SCAN_PORT_DB ?= build/ftx_port/results/asap7/ftx_port/$(PORT_VARIANT)/6_final.odb
-SCAN_CLUSTER_DB ?= build/ftx_cluster/results/asap7/ftx_cluster/base/6_final.odb
+SCAN_CLUSTER_DB ?= build/ftx_cluster/results/asap7/ftx_cluster/$(CLUSTER_VARIANT)/6_final.odb
 
 .PHONY: checks checks-bad scan-shift-port scan-shift-cluster xcheck \
         scan-shift-port-bad scan-shift-port-sram-bad scan-shift-cluster-bad xcheck-bad

@@ -2,7 +2,7 @@
 
 CHECKS_TIMING_WORK ?= build/checks_timing
 CHECKS_TIMING_THREADS := 2
-CHECKS_TOP_FINAL ?= build/ftx_cluster/results/asap7/ftx_cluster/base
+CHECKS_TOP_FINAL ?= build/ftx_cluster/results/asap7/ftx_cluster/$(CLUSTER_VARIANT)
 CHECKS_PORT_FINAL ?= build/ftx_port/results/asap7/ftx_port/$(PORT_VARIANT)
 
 # Netlists and parasitics: the flow's own, written by its final report with the kit's

@@ -48,7 +48,14 @@ proc eco_figures {label} {
 }
 eco_figures "routed run"
 
-# Signature of each net: its pins with their cells' masters and places
+# A master's footprint: the kit's R, L and SL variants of a cell differ only in their
+# threshold-voltage implant layers (their LEF pins and obstructions are the same), so a
+# cell swapped to another threshold voltage keeps its wires and its place.
+proc footprint {master} {
+  return [regsub {_ASAP7_75t_(R|L|SL)$} [$master getName] {}]
+}
+
+# Signature of each net: its pins with their cells' footprints and places
 proc net_signatures {block} {
   set signatures [dict create]
   foreach net [$block getNets] {
@@ -56,7 +63,7 @@ proc net_signatures {block} {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [footprint [$inst getMaster]] [$inst getLocation] [$inst getOrient]"
     }
     foreach bterm [$net getBTerms] {
       lappend pins [$bterm getName]
@@ -88,7 +95,7 @@ if {[file exists $drc_report]} {
 set before [net_signatures $block]
 set placed_before [dict create]
 foreach inst [$block getInsts] {
-  dict set placed_before [$inst getName] "[[$inst getMaster] getName] [$inst getLocation]"
+  dict set placed_before [$inst getName] "[footprint [$inst getMaster]] [$inst getLocation]"
 }
 # cells that the level's own edits move, legalized with the repairs' new cells
 set ::eco_movable {}
@@ -116,8 +123,14 @@ puts "eco: repairs $repairs"
 if {"design" in $repairs} {
   repair_design_helper
 }
+# ECO_SETUP_SLACK_MARGIN: the setup repair's margin, if not the flow's own
 if {"setup" in $repairs} {
+  set flow_margin $::env(SETUP_SLACK_MARGIN)
+  if {[info exists ::env(ECO_SETUP_SLACK_MARGIN)] && $::env(ECO_SETUP_SLACK_MARGIN) ne ""} {
+    set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_SLACK_MARGIN)
+  }
   repair_timing_helper -setup
+  set ::env(SETUP_SLACK_MARGIN) $flow_margin
 }
 # Hold buffers may use setup slack down to zero rather than down to the setup margin: at
 # global route in port-route-3, with the 20 ps setup margin, hold repair inserted 6
@@ -128,13 +141,13 @@ if {"hold" in $repairs} {
 }
 
 # Legalize only what the repairs added or resized
-# Cells that stand as they stood, with the same master, are locked; new, resized and
+# Cells that stand as they stood, with the same footprint, are locked; new, resized and
 # moved ones are legalized.
 set locked 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && $name ni $::eco_movable && [dict exists $placed_before $name]
-      && [dict get $placed_before $name] eq "[[$inst getMaster] getName] [$inst getLocation]"} {
+      && [dict get $placed_before $name] eq "[footprint [$inst getMaster]] [$inst getLocation]"} {
     $inst setPlacementStatus LOCKED
     incr locked
   }
@@ -150,17 +163,27 @@ check_placement -verbose
 # Wires off the changed nets
 set after [net_signatures $block]
 set rerouted 0
+set rules_cleared 0
 dict for {name pins} $after {
+  set net [$block findNet $name]
   if {![dict exists $before $name] || [dict get $before $name] ne $pins || $name in $violation_nets} {
-    set net [$block findNet $name]
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
     incr rerouted
+  } elseif {[$net getNonDefaultRule] ne "NULL"} {
+    # A net that keeps its wires loses its routing rule, which only the router reads.
+    # Read back onto the routed clock nets of port-route-4, the tree's doubled spacing
+    # (CTS_NDR_*) gave 553 spacing markers against the rails at their pin stubs in the
+    # ECO's first pass, where the routed run itself had ended with none. With the rules
+    # cleared, port-eco-1's first pass ended with 196 markers (8 of them spacing) and its
+    # second with none.
+    $net setNonDefaultRule NULL
+    incr rules_cleared
   }
 }
-puts "eco: $rerouted nets to route again"
+puts "eco: $rerouted nets to route again, routing rule cleared on $rules_cleared routed nets"
 global_route -end_incremental
 
 # Detailed routing, with the flow's own arguments
