@@ -12,14 +12,14 @@ PROJECT := $(CURDIR)
 PORT_WORK ?= $(PROJECT)/build/ftx_port
 PORT_RESULTS = $(PORT_WORK)/results/asap7/ftx_port/base
 # The partition variant that the top's views, sign-off and the project's own checks read:
-# base (the flow's routed run) until an ECO run (port-eco, variant eco) has routed clean.
-PORT_VARIANT ?= base
+# eco3, the third ECO round on the flow's routed run (base; rounds eco and eco2 between)
+PORT_VARIANT ?= eco3
 # The top's variant alike: base, or eco once cluster-eco has routed clean
 CLUSTER_VARIANT ?= base
 PORT_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/flow/ftx_port/config.mk \
             WORK_HOME=$(PORT_WORK) NUM_CORES=$(THREADS)
 
-.PHONY: port-synth port-floorplan port-place port-cts port-route port-final port-eco port-eco2 port-report port-size \
+.PHONY: port-synth port-floorplan port-place port-cts port-route port-final port-eco port-eco2 port-eco3 port-report port-size \
         port-images port-route-image port-check check-floorplan check-place port-early clean-port
 
 port-synth:
@@ -76,6 +76,16 @@ port-eco2:
 	  ECO_SETUP_SLACK_MARGIN=$(PORT_ECO_SETUP_SLACK_MARGIN)
 	$(PORT_ORFS) FLOW_VARIANT=eco2 do-finish do-gds
 	$(PORT_ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl RUN_LOG_NAME_STEM=net_names
+
+# A third round on the second's routed database (flow/ftx_port/eco_round3.tcl), variant eco3
+PORT_ECO3_RESULTS = $(PORT_WORK)/results/asap7/ftx_port/eco3
+port-eco3:
+	$(PORT_ORFS) FLOW_VARIANT=eco3 run RUN_SCRIPT=$(PROJECT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_BASE=$(PORT_ECO2_RESULTS) ECO_DRC_REPORT=$(PORT_WORK)/reports/asap7/ftx_port/eco2/5_route_drc.rpt \
+	  ECO_GRT_TCL=$(PROJECT)/flow/ftx_port/global_route.tcl \
+	  ECO_PRE_TCL=$(PROJECT)/flow/ftx_port/eco_round3.tcl ECO_REPAIRS=none
+	$(PORT_ORFS) FLOW_VARIANT=eco3 do-finish do-gds
+	$(PORT_ORFS) FLOW_VARIANT=eco3 run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl RUN_LOG_NAME_STEM=net_names
 
 port-report: port-place
 	$(PORT_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/ftx_port/report_place.tcl RUN_LOG_NAME_STEM=report_place
@@ -170,10 +180,13 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: signoff signoff-build signoff-checks
 
-# The routed databases of the flow itself (variant base) are signed off; the ECO stage
-# (port-eco, cluster-eco) has not yet finished a routed run and is left out.
+# The partition is signed off after its three ECO rounds, the top as the flow routed it
+# (cluster-eco has not yet finished a routed run and is left out).
 signoff-build:
 	$(MAKE) port-final
+	$(MAKE) port-eco
+	$(MAKE) port-eco2
+	$(MAKE) port-eco3
 	$(MAKE) port-views
 	$(MAKE) cluster-views
 	$(MAKE) cluster-final

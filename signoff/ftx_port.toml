@@ -2,9 +2,10 @@
 include = "signoff/ftx_port.limits.toml"
 design = "designs/ftx_port.json"
 
-# base: the flow's routed run; eco: the same run after the ECO stage (make port-eco)
+# base: the flow's routed run; eco, eco2, eco3: after the first, second and third ECO
+# round (make port-eco, port-eco2, port-eco3), eco3 the one signed off
 [vars]
-variant = "base"
+variant = "eco3"
 
 [files]
 synth = "build/ftx_port/results/asap7/ftx_port/base/1_2_yosys.v"

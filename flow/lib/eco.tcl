@@ -143,16 +143,33 @@ if {"hold" in $repairs} {
 # Legalize only what the repairs added or resized
 # Cells that stand as they stood, with the same footprint, are locked; new, resized and
 # moved ones are legalized.
+# Each of them keeps a site free on either side: in cluster-eco-1 a delay cell abutting
+# a register left its scan-enable pin without an access point (DRT-1231), and the
+# router stopped in its first pass.
 set locked 0
+set movable {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && $name ni $::eco_movable && [dict exists $placed_before $name]
       && [dict get $placed_before $name] eq "[footprint [$inst getMaster]] [$inst getLocation]"} {
     $inst setPlacementStatus LOCKED
     incr locked
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    # the padding command takes the timer's cells, found here by name
+    set cell [get_cells -quiet [$inst getName]]
+    if {$cell ne ""} {
+      lappend movable $cell
+    }
   }
 }
+puts "eco: [llength $movable] cells to legalize with padding, $locked locked"
+if {[llength $movable]} {
+  set_placement_padding -instances $movable -left 1 -right 1
+}
 detailed_placement
+if {[llength $movable]} {
+  set_placement_padding -instances $movable -left 0 -right 0
+}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED

@@ -4,11 +4,17 @@
 # two (RSZ-0064) with 100 ps of setup slack left on the same paths, in port-route-3 and
 # port-route-4 alike. Each endpoint that misses hold gets the smallest delay cell right
 # ahead of its pin where 50 ps of setup slack is left, or a small buffer where 25 ps is,
-# round by round.
+# round by round. A miss that a small buffer covers gets the buffer.
+#
+# ::hold_cells_margin (ps, default 0): endpoints under it count as misses. Sign-off read
+# hold at FF about 5 ps under the flow's own figures on the partition's ACK/NAK inputs
+# (port-eco-2: -5.5 ps against -0.5 ps).
 
 # A delay cell takes about 40 ps of setup at the slow corner, a small buffer about 15
 set delay_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0]
 set small_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
+set small_cell_delay 10.0
+set hold_margin [expr {[info exists ::hold_cells_margin] ? $::hold_cells_margin : 0.0}]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set added 0
@@ -16,14 +22,16 @@ for {set round 1} {$round <= 6} {incr round} {
   set inserted 0
   # Endpoints first: a path found before an insertion is stale after it
   set misses {}
-  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 500 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 500 -endpoint_path_count 1] {
     lappend misses [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
   }
   foreach miss $misses {
     lassign $miss pin_name slack
     set pin [get_pins $pin_name]
     set setup [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
-    if {$setup >= 50.0} {
+    if {$setup >= 25.0 && $hold_margin - $slack <= $small_cell_delay} {
+      set hold_cell $small_cell
+    } elseif {$setup >= 50.0} {
       set hold_cell $delay_cell
     } elseif {$setup >= 25.0} {
       set hold_cell $small_cell
