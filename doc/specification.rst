@@ -758,6 +758,14 @@ whose SE pin follows ``scan_en``. Registers of 32 bits or more that load on an e
 use a clock gate rather than a feedback mux. Flops and clock buffers are LVT. SLVT is
 used only where timing needs it, at most 35% of cells.
 
+The port registers at the partition's north edge hang on leaf buffers of their own. The
+eight of them that one long tree net fed came late at the fast corner once routed, since
+that net's wire delay does not shrink with the corner as cell delays do; the ECO stage
+drives them from a repeater at their centre and takes them, the repeater and the two
+buffers above to SLVT, so that every port register stands within 5% of the period of
+the mean arrival at every corner. These eleven are the partition's only SLVT clock
+buffers.
+
 Scan uses mux-D flops. Each partition has four chains, and the top has two on
 ``clk_link`` and one on ``clk_apb``, 35 in all. No chain mixes clocks or ends on the
 first stage of a synchronizer. From the register widths we expect about 1,400 flops

@@ -210,10 +210,52 @@ what followed.
      - 0 (router)
      -
      - ``cluster_route.rst``
+   * - port-eco-1 on port-route-4
+     - ftx_port
+     - ECO round 1 (clock repeater, SLVT clock buffers), GDS
+     - -7.0
+     - -15.6
+     - -8.0
+     - 0
+     - 0 (router)
+     -
+     - ``port_route.rst``
+   * - port-eco-2 on port-eco-1
+     - ftx_port
+     - ECO round 2, GDS
+     - +10.6
+     - 0
+     - -0.5
+     - 0
+     - 0 (router)
+     -
+     - ``port_route.rst``
+   * - port-eco-3 on port-eco-2
+     - ftx_port
+     - ECO round 3 (delay cells, slower input path), GDS; signed off
+     - -1.8
+     - -1.8
+     - +8.0
+     - 0
+     - 0 (router)
+     -
+     - ``port_route.rst``
+   * - cluster-eco-1 on cluster-route-7 (two attempts)
+     - ftx_cluster
+     - ECO, stopped in the router's first pass (DRT-1231)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``cluster_route.rst``
 
 Hold is at the fast corner from the clock tree on. The figures of clock-tree and
 global-route rows are the flow's own, with placement or global-route parasitics; the
-partition's final figures come from parasitics extracted from its routed layout.
+partition's final figures come from parasitics extracted from its routed layout. The ECO
+rows give the flow's own final report, with the flow's constraints; sign-off's figures
+for them are in the records.
 
 Time and memory of a full build
 -------------------------------
@@ -252,7 +294,14 @@ the second clock balance and its repair), detailed route 1 h 49 min (9.0 GB), fi
 final report and GDS 8 minutes. Its sign-off without DRC, mutants and coverage took
 35 minutes (-j 8).
 
+In the fifth pass the partition took three ECO rounds on port-route-4 (port-eco-1 to
+port-eco-3, 8 threads): 30 to 45 minutes a round, of which the detailed router 19 to
+24 minutes (peak 16 GB), then views 4 minutes. Its sign-off took 28 minutes (-j 8), the
+top's without DRC, mutants and coverage 48 minutes beside it (-j 6), and the top's DRC
+check alone 1 h 57 min (-j 6).
+
 From an empty folder to both sign-off runs took about 5 hours of wall time, most of it
 in the two detailed routes, which ran at once. Run one after the other, as ``make
-signoff`` does, the stages above add up to about 6 h 30 min (sign-off included), and the
-peak is the partition's router, about 17 GB.
+signoff`` does, the stages above add up to about 6 h 30 min (sign-off included), the
+partition's three ECO rounds add about 2 hours, and the peak is the partition's router,
+about 17 GB.

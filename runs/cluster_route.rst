@@ -681,3 +681,99 @@ corner. All four flat runs::
    func   fast       146.6      -48.2               -0.2 FAIL
    shift  slow       378.2      -37.4               22.5 FAIL
    shift  fast       620.7      -25.3               -0.2 FAIL
+
+Top DRC on cluster-route-7
+--------------------------
+
+Sign-off's DRC check alone (``--only drc``, -j 6) on cluster-route-7's GDS, merged with
+port-route-4's partition GDS, ran beside the partition's ECO runs::
+
+   PASS  drc          3 of 3 items passed, 7036 s
+           note: the deck ran on 373 of the die's 1863 windows; --seed draws others
+           note: 307787 markers lie in 16 rules that stock blocks break too, and are not judged
+
+The deck ran on a sample of windows, which sign-off draws; the other 1,490 windows were
+not checked. The top's GDS was merged again later with port-eco-3's partition GDS (below),
+and the deck has not run on that merge.
+
+cluster-eco-1 (stopped twice)
+-----------------------------
+
+An ECO of the routed top (``make cluster-eco``, ``flow/ftx_cluster/eco_top.tcl``, 6
+threads) on the partition views of port-route-4, read in sta on cluster-route-7's
+sign-off parasitics first:
+
+* The south east registers came 28.3 ps before the mean of the top's registers at SS,
+  8.7 ps after it at TT and 29.8 ps after it at FF: their clock crosses the partition
+  row on 247 um of M7, a wire delay that does not scale with the corner. One BUFx4 ahead
+  of ``clkbuf_east_south`` adds about 24 ps at SS and 14 ps at FF. At twice the width the
+  crossing would lose 43 ps at every corner (and the four crossing signals' slew would
+  drop from 366 and 374 ps to 205 and 228 ps at SS), but the kit's rules want each via
+  as wide as its wire (see ``port_route.rst``), so the crossings stay as they are.
+* Four leaves of the ungated register tree run 106 to 168 um along the north channel.
+  ``u_slice3/credits[2]`` (133.6 ps of clock slew at TT) stands 110 um west of its leaf
+  buffer and 4 um from u_slice3's other credit registers, and moves to their leaf;
+  ``u_cfg_link.phase[3]`` moves to the leaf that ends 2 um from it; the four leaf buffers
+  go from BUFx12 to BUFx24.
+* Delay cells at the hold misses, slew repair (20 buffers, 3 cells resized) and setup
+  repair to 5 ps (38 cells resized), with the four crossing signals kept from the
+  repairs.
+
+The flow's own figures before routing (the flow's constraints, which leave the scan
+enable free and so count shift paths in every corner)::
+
+   eco: routed run
+   slow        -37.2     -887.6       77      -13.1     -531.9      147
+   fast        155.1        0.0        0      -43.4    -3844.8      682
+   hold cells: 858 delay cells in all
+   eco: after eco_top.tcl
+   slow        -14.6      -38.3        6        1.4        0.0        0
+   fast        155.1        0.0        0      -30.7     -167.4        9
+
+The nine fast misses left are the PHY credit inputs, whose setup at SS (5 to 20 ps) is
+too short for a delay cell. 1,667 nets went to the router, and its first pass stopped
+at 30% both times::
+
+   [ERROR DRT-1231] Pin u_slice1/spill_entry\[148\]$_DFF_P_/SE does not have access point
+
+once with the new cells where the legalizer put them, once with a free site kept on
+either side of each new or resized cell (now in ``eco.tcl``). The pin's net is a
+scan-enable branch; whether a delay cell went ahead of that pin, and what blocks its
+access, has not been traced. The top is signed off as the flow routed it.
+
+Sign-off of cluster-route-7 on port-eco-3's views
+-------------------------------------------------
+
+The top's copy of the partition views was taken from port-eco-3 (``make cluster-views
+PORT_VARIANT=eco3``; the abstract is byte for byte port-route-4's), and the top's GDS
+merged again with port-eco-3's partition GDS (``do-gds``). Sign-off without DRC, mutants
+and coverage (``--only``, -j 6, 48 minutes, beside the partition's sign-off)::
+
+   OPEN  electrical   7 of 13 items passed, 820 s
+   OPEN  slack        23 of 30 items passed, 826 s
+   OPEN  clocks       13 of 16 items passed, 2870 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail ftx_port: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL ftx_cluster (not signed off): 22 passed; failed: levels; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt; not run: coverage, mutants, drc, faults, record
+
+``levels`` ran at the start of the top's run, while the partition's sign-off of the same
+GDS was still running; alone afterwards (``--only levels``) it passes::
+
+   PASS  levels       1 of 1 items passed, 16 s
+
+=====================================  ===================  ===================
+Item                                   port-route-4 views   port-eco-3 views
+=====================================  ===================  ===================
+setup, slow corner                     -58.4 ps, 258 ends   -58.4 ps, 266 ends
+hold, fast corner                      -31.9 ps, 171 ends   -16.2 ps, 169 ends
+hold, typical / slow corner            -13.6 / -4.6 ps      -5.4 / -4.6 ps
+port register skew SS / TT / FF        49.0 / pass / pass   49.0 / pass / pass
+clock slew at TT                       133.6 ps, 18 pins    133.6 ps, 18 pins
+data slew, slow corner                 374.2 ps, 59 pins    374.2 ps, 59 pins
+levels                                 fail                 pass (alone)
+=====================================  ===================  ===================
+
+Hold at FF on the PHY credit inputs came from -31.9 to -16.2 ps with the partition's
+slower ``phy_credit`` input path; at TT the credit inputs pass. The hold misses left at
+FF are the credit inputs of five partitions, 97 fabric inputs into the slices' pin
+registers and 62 paths inside slice 4 from its pin registers.

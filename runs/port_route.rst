@@ -529,3 +529,111 @@ rounds were dropped from ``eco.tcl``. A third attempt with the router's full ten
 was stopped in its second pass, after 66 minutes, to give the top's detailed route the
 cores. None of these databases was signed off. The partition's signed database is still
 port-route-4 (variant ``base``), and ``make port-eco`` runs the full passes.
+
+ECO rounds on port-route-4 (port-eco-1 to port-eco-3)
+------------------------------------------------------
+
+Three ECO rounds on the routed partition, each on the database of the one before
+(``make port-eco``, ``port-eco2``, ``port-eco3``; ``flow/lib/eco.tcl`` with the edits in
+``flow/ftx_port/eco_clock.tcl``, ``eco_round2.tcl`` and ``eco_round3.tcl``), 8 threads.
+
+Cause of the port skew and of the ACK/NAK hold. Clock arrivals at the 621 port
+registers, read in sta on port-route-4's sign-off parasitics at each corner, against
+the mean of all registers: the registers on the eight leaf buffers fed from
+``clknet_2_3_0_clk_link_regs`` (the ingress data inputs, ``in_credit`` and the ACK/NAK
+inputs) came 49.2 / 58.1 / 63.8 ps after the mean at SS / TT / FF (sign-off's own mean
+reads about 6 ps less). That net runs from ``clkbuf_2_3_0`` about 60 um north to the
+eight leaf buffers, with 22 fF of pins at its far end::
+
+   Fanout   Cap  Slew  Delay   Time  (FF)
+       10  48.4  16.6   64.8  203.2 ^ clkbuf_2_3_0_clk_link_regs/Y
+                111.8   33.3        ^ port_clock_clknet_leaf_36_clk_link_regs/A   (wire)
+       22  15.5  16.4   26.8  277.1 ^ port_clock_clknet_leaf_36_clk_link_regs/Y
+
+Its wire delay does not shrink with the corner as the gated subtrees' cell delays do, so
+the group drifts later towards FF. With the net's resistance halved in those
+parasitics, the group came 21 ps earlier at every corner.
+
+Attempts that were stopped:
+
+* The net at twice the width (a non-default rule on M4 to M6): the router's first pass
+  ended with 542 markers, 289 of them rect-only on M4 and M5; the kit's rules want each
+  via as wide as its wire (V4.M5.AUX.2 and the like). Stopped.
+* The widened net's estimate read as a SPEF of that net alone (``read_spef
+  -increment``): every other net of the session lost its parasitics (33,064
+  unannotated drivers), and the delay-cell step found 500 hold misses a round. Stopped
+  in that step; the estimate and the rule were dropped.
+
+port-eco-1 (``eco_clock.tcl``). Placement estimates of the alternatives, as differences
+against the same estimate of port-route-4 (``in_credit``, SS / FF): an LVT repeater at
+the leaf buffers' centre +2.7 / -8.0 ps; an SLVT repeater with the leaf buffers in SLVT
+-8.8 / -12.2 ps; with ``clkbuf_2_3_0`` in SLVT as well -18.3 / -15.8 ps; a repeater fed
+from ``clknet_1_1_0`` came later. The last was built: an SLVT ``BUFx24`` repeater, nine clock buffers to SLVT
+(same footprint and pins), 5 delay cells, 105 threshold-voltage swaps of the setup
+repair (5 ps margin). The ECO stage now keeps the wires and places of cells swapped to
+another threshold voltage (their LEF geometry is the same), and clears the tree's
+doubled-spacing rule from nets that keep their wires: on port-route-4 that rule, read
+back onto routed clock nets, had given 553 spacing markers in the first pass. 222 nets
+routed again::
+
+   [INFO DRT-0199]   Number of violations = 196.    (pass 0, 11 min 14 s)
+   [INFO DRT-0199]   Number of violations = 1.      (pass 1, 12 min 46 s)
+   [INFO DRT-0199]   Number of violations = 0.      (pass 2)
+   [INFO DRT-0267] cpu time = 02:28:11, elapsed time = 00:24:04, memory = 13872.20 (MB), peak = 15863.62 (MB)
+
+Read in sta with the functional constraints on the extracted result: ``in_credit``
++34.2 / +43.8 / +51.2 ps after the mean at SS / TT / FF, hold at FF -13.0 ps (the ACK/NAK
+inputs, whose delay cells the step had judged on estimated parasitics), setup at SS
+-7.0 ps (three ``u_ingress.head_framing`` registers).
+
+port-eco-2 (``eco_round2.tcl``): ``clkbuf_1_1_0`` to SLVT (-3.0 ps at FF read the same
+way), 5 delay cells, 4 cells resized by the setup repair, 16 nets routed again (pass 0
+35 markers, 9 min 53 s; pass 1 1; done in 21 min 21 s). The run stopped after writing its
+database, on a change to ``eco.tcl`` made while it ran (openroad reads its script as it
+goes); fill, final report and GDS ran from that database. Sign-off's ``slack`` and
+``clocks`` on it (``--only``): setup met at every corner; hold at FF -5.5 ps on six
+endpoints (``ack_seq_q[0]`` worst, ``phy_credit_q`` -1.3 ps), where the flow's own figures
+read -0.5 ps.
+
+port-eco-3 (``eco_round3.tcl``): delay cells at every endpoint under 8 ps in the flow's
+figures (20 cells), and the input path of ``phy_credit_q`` to slower threshold voltages
+(its two input buffers LVT to RVT, its AND gate SLVT to LVT), chosen in sta on
+port-eco-2: hold at FF +2.3 ps and setup at SS 10.4 ps for the buffers alone, all three
+to RVT cost 24.5 ps of setup at SS in the flow's figures.
+20 delay cells, the three swaps, 40 nets routed again (pass 0 18 markers, pass 1 one,
+pass 2 none). The flow's final report, with its own constraints::
+
+   Slack at each corner, extracted
+   corner  setup WNS  setup TNS   misses   hold WNS   hold TNS   misses
+   slow         -1.8       -1.8        1       19.1        0.0        0
+   fast         55.4        0.0        0        8.0        0.0        0
+
+Sign-off of port-eco-3 (``signoff run -j 8 signoff/ftx_port.toml -D variant=eco3
+--record``, 28 minutes), with the six partition rows taken out of ``signoff/pending``
+since nothing failed under them any more::
+
+   PASS  slack        36 of 36 items passed, 226 s
+   PASS  clocks       10 of 10 items passed, 818 s
+   PASS  routing      6 of 6 items passed, 1406 s
+   PASS  drc          3 of 3 items passed, 1608 s
+   PASS  ir           2 of 2 items passed, 1668 s
+   PASS  mutants      2 of 2 items passed, 1675 s
+   SIGNOFF PASS ftx_port: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+=====================================  ===================  ===================
+Item                                   port-route-4         port-eco-3
+=====================================  ===================  ===================
+setup, worst corner                    +10.1 ps (SS)        +7.2 ps (SS, phy_credit)
+hold, fast corner                      -27.2 ps, 13 ends    +3.3 ps (phy_credit)
+hold, typical corner                   -13.9 ps, 10 ends    +13.6 ps
+port register skew, SS / TT / FF       44.0 / 52.3 / 57.5  27.2 / 36.8 / 45.3
+static drop, VDD / VSS                 pass                 0.31% / 0.26%
+=====================================  ===================  ===================
+
+The margins are thin: port register skew at FF is 45.31 ps against 45.45 (``ack_nak_q``
+the latest), hold at FF +3.3 ps and setup at SS +7.2 ps, both on ``phy_credit_q``. The
+deck ran on 45 of the partition's 225 windows, which sign-off draws. The abstract written
+from port-eco-3 is identical to port-route-4's, so the top's floorplan and routing stand.
+port-eco-1 and port-eco-2 ran before the free site beside new cells was added to
+``eco.tcl``; a rebuild runs them with it. The own checks on port-eco-3: the scan shift
+through its four chains passes, every SRAM chip enable low.

@@ -8,17 +8,16 @@ SRAMs until the link partner acknowledges it, replays individually NAKed flits, 
 stamps the DLP and a CRC-64 on every flit on its way to the PHY. The top holds the
 fabric retiming slices, the ACK/NAK and DLP registers, and the APB register block.
 
-The design is not signed off. The partition's last routed run is port-route-4, and the
-top was rebuilt from synthesis on its abstract in cluster-route-7, with crossings of the
-partition row kept on M7, the clock groups balanced again on global-route parasitics and
-no detailed-routing violation. The partition's `signoff run` passes 24 checks, routing,
-DRC, LVS and IR drop among them, and fails hold on its ACK/NAK inputs and the spread of
-its port registers' clock arrival at the typical and fast corners. The top's run
-(without DRC, mutants and coverage, which CI runs on the frozen RTL) passes 21 checks and
-fails setup on the DLP and fabric inputs, hold on the PHY credit and fabric inputs, the
-slew of the M7 crossings and of some clock leaves, and `levels`, since the partition
-fails. What fails is listed with its figure in `signoff/pending` (details under Open
-items).
+The partition is signed off: `signoff run` of `ftx_port` gives SIGNOFF PASS (27 checks,
+routing, DRC, LVS, IR drop, timing at every corner and mode, coverage and mutants among
+them) on port-eco-3, the third ECO round on its routed run port-route-4. The top is not
+signed off. Its last run is still cluster-route-7, routed on the partition's abstract,
+which the ECO rounds left unchanged; with port-eco-3's timing views and GDS its run
+(without DRC, mutants and coverage, which CI runs on the frozen RTL) fails setup on the
+DLP and fabric inputs, hold on the PHY credit and fabric inputs, the slew of the M7
+crossings and of some clock leaves, and the port register skew at the slow corner. Its
+DRC check, run alone on cluster-route-7, passes on the windows that sign-off draws. What
+fails is listed with its figure in `signoff/pending` (details under Open items).
 
 ![ftx_cluster routed](runs/images/ftx_cluster_route.png)
 
@@ -33,22 +32,22 @@ routed partition, with its four SRAMs in two stacks, is in
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_link | 909 ps | ftx_port (sign-off, extracted): setup met at every corner, worst +10.1 ps (SS); hold -27.2 ps at FF and -13.9 ps at TT on 13 ACK/NAK input registers, met at SS. ftx_cluster (sign-off on port-route-4's views): setup -58.4 ps func slow (258 endpoints, the DLP inputs into the east registers and fabric inputs of four slices), hold -31.9 ps func fast (PHY credit inputs and 162 fabric inputs), -13.6 ps at TT, -4.6 ps at SS | port-route-4, cluster-route-7 |
+| clk_link | 909 ps | ftx_port (sign-off, extracted): setup and hold met at every corner and mode, worst setup +7.2 ps (SS) and hold +3.3 ps (FF), both on `phy_credit_q`. ftx_cluster (sign-off on port-eco-3's views): setup -58.4 ps func slow (266 endpoints, the DLP inputs into the east registers and fabric inputs of four slices), hold -16.2 ps func fast (169 endpoints: PHY credit inputs, fabric inputs, paths inside slice 4), -5.4 ps at TT, -4.6 ps at SS | port-eco-3, cluster-route-7 |
 | flit rate, slowest port | at least 281.6 Gb/s | 281.63 Gb/s | bench-4, `test=workload` |
 | NAK to first replayed beat | at most 8 cycles | 7 from an open boundary, 14 at the worst phase | bench-4, `test=nak` |
-| cells per partition | about 22,000 (ceiling 44,000) | 32,190 routed, with 2,245 hold delay cells | port-route-4 |
+| cells per partition | about 22,000 (ceiling 44,000) | 32,221 routed, with 2,275 hold delay cells | port-eco-3 (`make targets`) |
 | cells at the top | about 13,000 (ceiling 26,000) | 37,826 placed (20,400 logic cells) | cluster-route-7 (sign-off `size`, `placement`) |
-| whole cluster | about 190,000 placed cells | 295,346 leaf cells in the flat netlist (each partition copy counted) | port-route-4, cluster-route-7 (`make targets`) |
-| SLVT share | at most 35% of cells | 25.1% partition, 23.5% top, 24.9% whole cluster | port-route-4, cluster-route-7 (`make targets`) |
+| whole cluster | about 190,000 placed cells | 295,594 leaf cells in the flat netlist (each partition copy counted) | port-eco-3, cluster-route-7 (`make targets`) |
+| SLVT share | at most 35% of cells | 25.4% partition, 23.5% top, 25.2% whole cluster | port-eco-3, cluster-route-7 (`make targets`) |
 | partition utilization | 52% at start | 51.7% at start, 56% routed | port-route-4 |
 | outline | about 2.5:1, long edge south | 681.102 x 268.380 um (2.54:1); partition 80.352 x 245.700 um | cluster-route-7 (`make targets`) |
 | top channels | at most 12 um | north 11.88 um, south 10.80 um, gaps 4.32 um | cluster-route-7 (`make targets`) |
 | clock arrival at port registers | partition clock pins within 35 ps of their mean; port registers within 105 ps of the flat mean | pass: partition pins within 17.6 ps, the partitions' port registers within 31.1 ps and the top's within 75.1 ps of the flat mean (861.0 ps, slow corner) | port-route-4, cluster-route-7 (`make targets`) |
-| scan | four chains per partition, two `clk_link` and one `clk_apb` chain at the top | 1,578/1,579/1,579/1,579 per partition, every SRAM chip enable low through the shift; top chains shift; all on the routed databases | port-route-4, cluster-route-7 (`make checks`) |
+| scan | four chains per partition, two `clk_link` and one `clk_apb` chain at the top | 1,578/1,579/1,579/1,579 per partition, every SRAM chip enable low through the shift; top chains shift; all on the routed databases | port-eco-3, cluster-route-7 (`make checks`) |
 | mutants | 85% of 30, 70% of 20 in control | pass at both levels (sign-off `mutants`) | port-route-4 sign-off, CI function run of the top |
 | coverage | 90% of lines and branches | pass at both levels (sign-off `coverage`) | port-route-4 sign-off, CI function run of the top |
 | no unknown control output after reset | four-state run | none unknown | `make xcheck` |
-| sign-off | SIGNOFF PASS at both levels | ftx_port: SIGNOFF FAIL, 24 checks pass (routing, DRC, LVS, IR drop, equiv, gatesim, crossings, coverage, mutants among them); slack (ACK/NAK hold at TT and FF) and clocks (port register skew at TT and FF) fail, rows in `signoff/pending`. ftx_cluster (DRC, mutants and coverage left out): 21 checks pass (LVS, routing, gatesim, equiv, crossings, abstract, bench and goals, IR drop at 1.25%); slack, clocks (port register skew at SS, clock slew at TT), electrical (slew of the M7 crossings) and levels fail, rows in `signoff/pending` | port-route-4 (`signoff run --record`), cluster-route-7 (`runs/cluster_route.rst`) |
+| sign-off | SIGNOFF PASS at both levels | ftx_port: SIGNOFF PASS, 27 checks (routing, DRC on the drawn windows, LVS, IR drop 0.31%, slack and clocks at every corner and mode, equiv, gatesim, crossings, coverage, mutants among them). ftx_cluster (DRC, mutants and coverage left out): 22 checks pass (LVS, routing, gatesim, equiv, crossings, abstract, bench and goals, IR drop); slack, clocks (port register skew at SS, clock slew at TT) and electrical (slew of the M7 crossings) are open, rows in `signoff/pending`; `levels` failed in that run, which started while the partition's ran, and passes alone; DRC, run alone on cluster-route-7, passes on the drawn windows | port-eco-3 (`signoff run --record`), cluster-route-7 (`runs/cluster_route.rst`) |
 
 The runs and their records are in `runs/` (table in `runs/README.rst`). What is not met
 yet stands in `signoff/pending`, a row each with its figure.
@@ -104,36 +103,40 @@ Python 3; the layout pictures need `xvfb-run` (Debian package `xvfb`).
 
 Each failing sign-off item has its row in `signoff/pending`. Beyond those:
 
-- Hold on the partition's ACK/NAK inputs (-27.2 ps at the fast corner): the flow's hold
-  repair stops on them with 100 ps of setup left. The ECO stage's delay cells
-  (`flow/lib/hold_cells.tcl`, `make port-eco`) take them to +0.8 ps, and the abstract
-  written after the ECO equals the routed one, but on a routed database each pass of the
-  detailed router sweeps the whole partition (20 minutes), and one pass left 6 shorts
-  beside the new cells. A run with the router's full passes has not finished, so the
-  partition's sign-off is of the flow's routed database (variant `base`).
-- The partition's port register skew passes at the slow corner since the port-register
-  step reads arrivals with a clock wire figure taken from the extracted tree, but fails
-  at TT (52.3 ps) and FF (57.5 ps): the step balances at the slow corner, and the free
-  registers drift later towards the fast one.
-- Every signal and clock that crosses the partition row now runs about 247 um on M7
+- The partition signs off with thin margins: port register skew at FF 45.31 ps against
+  45.45 ps (`ack_nak_q` the latest), hold at FF +3.3 ps and setup at SS +7.2 ps on
+  `phy_credit_q`. Its clock fix (a repeater and eleven SLVT clock buffers) and its last
+  delay cells came in three ECO rounds on the routed database (`make port-eco`,
+  `port-eco2`, `port-eco3`), which name the nets and cells of port-route-4; a rebuild
+  that changes those names stops with an error in the round that names them.
+- Every signal and clock that crosses the partition row runs about 247 um on M7
   without a repeater, and 59 pins read up to 374 ps of slew against 320 ps. A repeater
-  halfway needs rows in the gaps between the partitions, which the floorplan keeps free.
-- The south east registers' clock crosses the row the same way. Balanced on global-route
-  parasitics, they still came 49 ps ahead of the mean at the slow corner once extracted,
-  and the DLP inputs into them miss setup by up to 58 ps.
-- Hold at the top's inputs: the PHY credit inputs into the partitions' `phy_credit` pins
-  (-31.9 ps at FF, -13.6 ps at TT) and 162 fabric inputs into the slices' pin registers
-  (-11.3 ps at FF). The global-route hold repair stopped at -42.5 ps on the DLP inputs.
-- The clock slew at TT is 133.6 ps on 18 pins (45 before the leaf buffers moved to their
-  loads); not yet traced.
+  halfway needs rows in the gaps between the partitions, which the floorplan keeps free;
+  a wider wire breaks the kit's rule that a via be as wide as its wire.
+- The south east registers' clock crosses the row the same way: 49 ps ahead of the mean
+  at the slow corner once extracted, and the DLP inputs into them miss setup by up to
+  58 ps. One BUFx4 ahead of their buffer would move them about 24 ps later at SS and
+  14 ps at FF (estimate in sta; part of the top's ECO, which did not route).
+- Hold at the top's inputs at FF: the PHY credit inputs into five partitions'
+  `phy_credit` pins (-16.2 ps; their setup at SS, 5 to 20 ps, is too short for a delay
+  cell), 97 fabric inputs into the slices' pin registers and 62 paths inside slice 4.
+- Clock slew at TT, 133.6 ps on 18 pins: four leaves of the ungated register tree run
+  106 to 168 um along the north channel.
+- The top's ECO (`make cluster-eco`: the south east delay, two clock pins to nearer
+  leaves, wider leaf buffers, 858 delay cells, slew and setup repair) stopped twice in
+  the router's first pass on DRT-1231, a scan-enable pin without an access point, not
+  yet traced (`runs/cluster_route.rst`).
 - The top's tree reaches the registers at about 915 ps at the slow corner, against the
   160 ps of top insertion that the OCV share of the budget assumed.
-- Flat timing across the hierarchy (`make flat-timing`, port-route-4 and
-  cluster-route-7): setup -135.4 ps (func, slow) from the top's port reset register
-  through two delay cells at the partition's `rst_n` input, hold -48.2 ps (func, fast)
-  on a fabric input, -37.4 and -25.3 ps in shift (slow, fast); hold inside the partition
-  copies -0.2 ps at the fast corner.
-- The top's DRC check was not run in this pass (hours at the top's size).
+- Flat timing across the hierarchy (`make flat-timing`, port-eco-3 and cluster-route-7):
+  setup -143.3 ps (func, slow) on the ACK/NAK trunk into `u_port1/ack_seq_q[7]`, then
+  -136.9 ps from the top's port reset register into `u_port7/port_rst_n`; hold -46.5 ps
+  (func, slow) and -33.1 ps (func, fast, `phy_credit_q` of port 2), -38.0 and -11.1 ps in
+  shift; hold inside the partition copies +8.0 ps at the fast corner. Timed through the
+  partitions' Liberty, the top reads none of these paths as that far off.
+- The top's DRC check ran on cluster-route-7 merged with port-route-4's partition GDS,
+  on the 373 of 1,863 windows that sign-off draws; it has not run on the merge with
+  port-eco-3's partition GDS.
 - Two mutants survive at the top's sign-off run (the check passes its thresholds): the
   slice's ready register in its occupancy sum, which only makes ready rise a cycle later
   after back-pressure, a timing the specification leaves free; and, new in this draw, a
@@ -141,8 +144,8 @@ Each failing sign-off item has its row in `signoff/pending`. Beyond those:
   (`fifo_sop_dw[3*start+:3] <= 3'(dw)`), which shows only behind a one-DW TLP, shorter
   than the 3-DW minimum of the fabric protocol, so no legal stimulus reaches it
   (`runs/bench.rst`).
-- Cell counts are over the plan's estimates (partition 32,190 against 22,000, whole
-  cluster 295,346 against about 190,000).
+- Cell counts are over the plan's estimates (partition 32,221 against 22,000, whole
+  cluster 295,594 against about 190,000).
 - `make signoff` has not been run from a clean checkout in one piece; its stages were run
   one by one, the top on its own in the fourth pass (times in `runs/README.rst`).
 - The late kit update (ECO) has not been started.
