@@ -45,47 +45,38 @@ port-final:
 
 # Timing, slew and routing ECO on the routed partition, a flow variant of its own: the
 # repairs and reroute (flow/lib/eco.tcl), then the flow's fill, final report and GDS
-PORT_ECO_RESULTS = $(PORT_WORK)/results/asap7/ftx_port/eco
 # Delay cells at the hold misses (flow/lib/hold_cells.tcl) and no other repair unless
 # ECO_REPAIRS names them (design, setup, hold): each resized cell is one more net to route.
 ECO_REPAIRS ?= none
-# The partition's edits (flow/ftx_port/eco_clock.tcl: a wide clock net, then delay cells)
-# take setup at SS a few ps under zero on two fabric inputs: setup repair to a 5 ps margin.
+# The partition's clock edits (flow/ftx_port/eco_clock.tcl: a repeater and SLVT clock
+# buffers) take setup at SS under zero on fabric inputs into u_ingress: setup repair to a
+# 5 ps margin.
 PORT_ECO_REPAIRS ?= setup
 PORT_ECO_SETUP_SLACK_MARGIN ?= 5
 # On a routed database the detailed router keeps every wired net through passes 0 to 2
 # and routes only the others, but each pass still sweeps the whole partition (20 minutes
 # on 10 threads). Its repair passes then work near the markers.
+# One round: variant, the variant it starts from, its edits (flow/ftx_port), its repairs
+define port_eco_round
+	$(PORT_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(PROJECT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_BASE=$(PORT_WORK)/results/asap7/ftx_port/$(2) \
+	  ECO_DRC_REPORT=$(PORT_WORK)/reports/asap7/ftx_port/$(2)/5_route_drc.rpt \
+	  ECO_GRT_TCL=$(PROJECT)/flow/ftx_port/global_route.tcl \
+	  ECO_PRE_TCL=$(PROJECT)/flow/ftx_port/$(3) ECO_REPAIRS='$(4)' \
+	  ECO_SETUP_SLACK_MARGIN=$(PORT_ECO_SETUP_SLACK_MARGIN)
+	$(PORT_ORFS) FLOW_VARIANT=$(1) do-finish do-gds
+	$(PORT_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl RUN_LOG_NAME_STEM=net_names
+endef
+
+# The first round on the flow's routed run (base), the second and third on the round before
 port-eco:
-	$(PORT_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  ECO_BASE=$(PORT_RESULTS) ECO_DRC_REPORT=$(PORT_WORK)/reports/asap7/ftx_port/base/5_route_drc.rpt \
-	  ECO_GRT_TCL=$(PROJECT)/flow/ftx_port/global_route.tcl \
-	  ECO_PRE_TCL=$(PROJECT)/flow/ftx_port/eco_clock.tcl ECO_REPAIRS='$(PORT_ECO_REPAIRS)' \
-	  ECO_SETUP_SLACK_MARGIN=$(PORT_ECO_SETUP_SLACK_MARGIN)
-	$(PORT_ORFS) FLOW_VARIANT=eco do-finish do-gds
-	$(PORT_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl RUN_LOG_NAME_STEM=net_names
+	$(call port_eco_round,eco,base,eco_clock.tcl,$(PORT_ECO_REPAIRS))
 
-# A second round on the first round's routed database (flow/ftx_port/eco_round2.tcl),
-# variant eco2
-PORT_ECO2_RESULTS = $(PORT_WORK)/results/asap7/ftx_port/eco2
 port-eco2:
-	$(PORT_ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(PROJECT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  ECO_BASE=$(PORT_ECO_RESULTS) ECO_DRC_REPORT=$(PORT_WORK)/reports/asap7/ftx_port/eco/5_route_drc.rpt \
-	  ECO_GRT_TCL=$(PROJECT)/flow/ftx_port/global_route.tcl \
-	  ECO_PRE_TCL=$(PROJECT)/flow/ftx_port/eco_round2.tcl ECO_REPAIRS='$(PORT_ECO_REPAIRS)' \
-	  ECO_SETUP_SLACK_MARGIN=$(PORT_ECO_SETUP_SLACK_MARGIN)
-	$(PORT_ORFS) FLOW_VARIANT=eco2 do-finish do-gds
-	$(PORT_ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl RUN_LOG_NAME_STEM=net_names
+	$(call port_eco_round,eco2,eco,eco_round2.tcl,$(PORT_ECO_REPAIRS))
 
-# A third round on the second's routed database (flow/ftx_port/eco_round3.tcl), variant eco3
-PORT_ECO3_RESULTS = $(PORT_WORK)/results/asap7/ftx_port/eco3
 port-eco3:
-	$(PORT_ORFS) FLOW_VARIANT=eco3 run RUN_SCRIPT=$(PROJECT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  ECO_BASE=$(PORT_ECO2_RESULTS) ECO_DRC_REPORT=$(PORT_WORK)/reports/asap7/ftx_port/eco2/5_route_drc.rpt \
-	  ECO_GRT_TCL=$(PROJECT)/flow/ftx_port/global_route.tcl \
-	  ECO_PRE_TCL=$(PROJECT)/flow/ftx_port/eco_round3.tcl ECO_REPAIRS=none
-	$(PORT_ORFS) FLOW_VARIANT=eco3 do-finish do-gds
-	$(PORT_ORFS) FLOW_VARIANT=eco3 run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl RUN_LOG_NAME_STEM=net_names
+	$(call port_eco_round,eco3,eco2,eco_round3.tcl,none)
 
 port-report: port-place
 	$(PORT_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/ftx_port/report_place.tcl RUN_LOG_NAME_STEM=report_place
