@@ -635,5 +635,19 @@ the latest), hold at FF +3.3 ps and setup at SS +7.2 ps, both on ``phy_credit_q`
 deck ran on 45 of the partition's 225 windows, which sign-off draws. The abstract written
 from port-eco-3 is identical to port-route-4's, so the top's floorplan and routing stand.
 port-eco-1 and port-eco-2 ran before the free site beside new cells was added to
-``eco.tcl``; a rebuild runs them with it. The own checks on port-eco-3: the scan shift
-through its four chains passes, every SRAM chip enable low.
+``eco.tcl``; a rebuild runs them with it.
+
+Own checks on port-eco-3: the scan shift through its four chains passes, every SRAM
+chip enable low, and ``make targets`` passes in full (SLVT 25.4% of 32,221 cells; port
+registers within 11.0 ps of their copy's mean latency at SS, 19.9 ps at FF). Flat timing
+with cluster-route-7 (``make flat-timing``)::
+
+   func   slow      -143.3      -46.5               22.1 FAIL
+   func   fast       129.7      -33.1                8.0 FAIL
+   shift  slow       378.2      -38.0               22.1 FAIL
+   shift  fast       620.7      -11.1                8.0 FAIL
+
+The worst flat setup path is the ACK/NAK trunk into ``u_port1/ack_seq_q[7]``, then the
+top's port reset register into ``u_port7/port_rst_n`` (-136.9 ps); the worst flat hold
+at FF is ``phy_credit`` of port 2 (-33.1 ps). Hold inside the copies is +8.0 ps at FF,
+against +3.3 ps in the partition's own sign-off.

@@ -42,7 +42,7 @@ routed partition, with its four SRAMs in two stacks, is in
 | partition utilization | 52% at start | 51.7% at start, 56% routed | port-route-4 |
 | outline | about 2.5:1, long edge south | 681.102 x 268.380 um (2.54:1); partition 80.352 x 245.700 um | cluster-route-7 (`make targets`) |
 | top channels | at most 12 um | north 11.88 um, south 10.80 um, gaps 4.32 um | cluster-route-7 (`make targets`) |
-| clock arrival at port registers | partition clock pins within 35 ps of their mean; port registers within 105 ps of the flat mean | pass: partition pins within 17.6 ps, the partitions' port registers within 31.1 ps and the top's within 75.1 ps of the flat mean (861.0 ps, slow corner) | port-route-4, cluster-route-7 (`make targets`) |
+| clock arrival at port registers | partition clock pins within 35 ps of their mean; port registers within 105 ps of the flat mean | pass: partition pins within 17.6 ps, the partitions' port registers within 29.3 ps and the top's within 75.7 ps of the flat mean (860.4 ps, slow corner) | port-eco-3, cluster-route-7 (`make targets`) |
 | scan | four chains per partition, two `clk_link` and one `clk_apb` chain at the top | 1,578/1,579/1,579/1,579 per partition, every SRAM chip enable low through the shift; top chains shift; all on the routed databases | port-eco-3, cluster-route-7 (`make checks`) |
 | mutants | 85% of 30, 70% of 20 in control | pass at both levels (sign-off `mutants`) | port-route-4 sign-off, CI function run of the top |
 | coverage | 90% of lines and branches | pass at both levels (sign-off `coverage`) | port-route-4 sign-off, CI function run of the top |
