@@ -78,7 +78,8 @@ Other targets:
 | `make signoff` | every level from the RTL to GDS, `signoff run` of both levels, and the checks below; outside CI (time and peak memory in `runs/README.rst`) |
 | `make port-place`, `port-cts`, `port-route`, `port-final`, `port-views` | the partition stage by stage, and its LEF and one Liberty view per corner |
 | `make cluster-place`, `cluster-cts`, `cluster-grt`, `cluster-drt`, `cluster-final` | the top stage by stage, on its copy of the partition views (`make cluster-views`; `PORT_VIEW_STAGE=4_cts` with its own `PORT_VIEWS` writes interim views from the partition's tree) |
-| `make port-eco`, `make cluster-eco` | repairs on the extracted routed database and a reroute of the changed nets, in the flow variant `eco` (not yet run to its end) |
+| `make port-eco`, `port-eco2`, `port-eco3` | the partition's three ECO rounds on its routed database (variants `eco`, `eco2`, `eco3`; edits in `flow/ftx_port/eco_*.tcl`), each a reroute of the changed nets, fill, final report and GDS; `eco3` is the signed-off partition (`PORT_VARIANT`) |
+| `make cluster-eco` | the top's ECO on its routed database (variant `eco`; stopped in the router so far, `CLUSTER_VARIANT` stays `base`) |
 | `make port-check`, `make cluster-check` | floorplan and placement checks of each level |
 | `make checks` | scan shift through every chain of both levels, and the four-state run (`checks/README.rst`) |
 | `make flat-timing`, `make targets` | flat timing across the hierarchy in sta, and the targets that signoff does not measure |
