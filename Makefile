@@ -142,11 +142,11 @@ cluster-early-synth: cluster-synth
 ci-function: model-selftest function-cluster function-port
 
 # A second make, so that the partition's views find its placed database. The scan chains
-# are shifted on the placed partition, the only database CI builds.
+# are shifted on the placed partition, the only database CI builds (variant base).
 ci-flow:
 	$(MAKE) port-check
 	$(MAKE) scan-shift-port scan-shift-port-bad scan-shift-port-sram-bad SCAN_PORT_DB=$(PORT_RESULTS)/3_place.odb
-	$(MAKE) cluster-early-synth
+	$(MAKE) cluster-early-synth PORT_VARIANT=base
 
 # The four-state run and its bad input
 ci-checks: xcheck xcheck-bad
