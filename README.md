@@ -68,8 +68,8 @@ mutant checks at both levels, the four-state run and its bad input, and beside t
 partition's flow through placement with the floorplan and placement checks, a scan shift
 through its four chains (and its bad input), and signoff's early run of each level (the
 partition on its placed database, the top on its synthesized netlist), and the SRAM
-chip-enable check's bad input. A clean checkout took 40 minutes on 15 cores while two
-routing runs shared the machine.
+chip-enable check's bad input. A clean checkout took 40 minutes on 15 cores (at 1c7663b, the
+machine otherwise idle).
 
 Other targets:
 
