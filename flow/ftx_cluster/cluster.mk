@@ -100,8 +100,10 @@ cluster-final: | $(CLUSTER_VIEW_FILES) $(CLUSTER_VIEWS)/ftx_port.gds
 # Timing, slew and routing ECO on the routed top against the partition views of the
 # top's copy, a flow variant of its own (flow/lib/eco.tcl), then the flow's fill, final
 # report and merged GDS
-# The top's edits (flow/ftx_cluster/eco_top.tcl: wide crossings and clock leaves, the
-# south east registers' delay, delay cells), then slew and setup repair to a 5 ps margin.
+# The top's edits (flow/ftx_cluster/eco_top.tcl: clock leaves, the south east registers'
+# delay, delay cells), then slew and setup repair to a 5 ps margin. Every net of an
+# instance on a changed net is routed again, and the nets of the pins that earlier
+# attempts stopped on (eco_reroute_pins.txt).
 CLUSTER_ECO_RESULTS = $(CLUSTER_WORK)/results/asap7/ftx_cluster/eco
 CLUSTER_ECO_REPAIRS ?= design setup
 CLUSTER_ECO_SETUP_SLACK_MARGIN ?= 5
@@ -110,7 +112,8 @@ cluster-eco: | $(CLUSTER_VIEW_FILES) $(CLUSTER_VIEWS)/ftx_port.gds
 	  ECO_BASE=$(CLUSTER_RESULTS) ECO_DRC_REPORT=$(CLUSTER_WORK)/reports/asap7/ftx_cluster/base/5_route_drc.rpt \
 	  ECO_GRT_TCL=$(PROJECT)/flow/ftx_cluster/global_route.tcl \
 	  ECO_PRE_TCL=$(PROJECT)/flow/ftx_cluster/eco_top.tcl ECO_REPAIRS='$(CLUSTER_ECO_REPAIRS)' \
-	  ECO_SETUP_SLACK_MARGIN=$(CLUSTER_ECO_SETUP_SLACK_MARGIN)
+	  ECO_SETUP_SLACK_MARGIN=$(CLUSTER_ECO_SETUP_SLACK_MARGIN) \
+	  ECO_REROUTE_INSTANCES=1 ECO_REROUTE_PINS=$(PROJECT)/flow/ftx_cluster/eco_reroute_pins.txt
 	$(CLUSTER_ORFS) FLOW_VARIANT=eco do-finish do-gds
 	$(CLUSTER_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl RUN_LOG_NAME_STEM=net_names
 

@@ -6,6 +6,10 @@
 # ECO_GRT_TCL     the level's global routing layer script
 # ECO_PRE_TCL     optional: the level's own edits ahead of the repairs
 # ECO_REPAIRS     optional: the repairs to run, of design, setup and hold (default all)
+# ECO_REROUTE_PINS       optional: a file of pins (INSTANCE/PIN, one a line, # for
+#                        comments) whose nets lose their wires and are routed again
+# ECO_REROUTE_INSTANCES  optional, 1: every signal net of an instance that has a pin on
+#                        a changed net is routed again as well (clock nets aside)
 # The variant's RESULTS_DIR receives 5_route.odb and 5_route.sdc, from which the flow's
 # own fill, final report and GDS steps run again.
 #
@@ -179,11 +183,61 @@ check_placement -verbose
 
 # Wires off the changed nets
 set after [net_signatures $block]
+set changed [dict create]
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins || $name in $violation_nets} {
+    dict set changed $name 1
+  }
+}
+puts "eco: [dict size $changed] changed nets"
+# The router works out access points afresh for the pins of the nets it routes. In
+# cluster-eco-1 it stopped in its first pass on a register's scan-enable pin without an
+# access point (DRT-1231), a pin of a net that kept its wires, on a register whose data
+# net was routed again: a net ripped up beside such a pin found no way in. Routing every
+# net of those instances afresh gives each of their pins an access point.
+if {[info exists ::env(ECO_REROUTE_INSTANCES)] && $::env(ECO_REROUTE_INSTANCES) eq "1"} {
+  set instances [dict create]
+  foreach name [dict keys $changed] {
+    foreach iterm [[$block findNet $name] getITerms] {
+      dict set instances [[$iterm getInst] getName] 1
+    }
+  }
+  set added 0
+  foreach name [dict keys $instances] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      if {![dict exists $changed [$net getName]]} {
+        dict set changed [$net getName] 1
+        incr added
+      }
+    }
+  }
+  puts "eco: $added more nets of the [dict size $instances] instances on changed nets"
+}
+if {[info exists ::env(ECO_REROUTE_PINS)] && $::env(ECO_REROUTE_PINS) ne ""} {
+  set file [open $::env(ECO_REROUTE_PINS)]
+  foreach line [split [read $file] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    set pin [get_pins -quiet $line]
+    if {$pin eq ""} {
+      error "eco: no pin $line (ECO_REROUTE_PINS)"
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL"} {
+      error "eco: pin $line is on no net (ECO_REROUTE_PINS)"
+    }
+    dict set changed [$net getName] 1
+    puts "eco: net [$net getName] of $line routed again"
+  }
+  close $file
+}
 set rerouted 0
 set rules_cleared 0
 dict for {name pins} $after {
   set net [$block findNet $name]
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins || $name in $violation_nets} {
+  if {[dict exists $changed $name]} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
