@@ -117,6 +117,7 @@ clean-port:
 include model/model.mk
 include flow/ftx_cluster/cluster.mk
 include checks/checks.mk
+include eco/eco.mk
 include checks/targets.mk
 
 # Function checks of both levels: lock, design, bench, coverage and mutants

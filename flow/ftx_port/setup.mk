@@ -24,3 +24,12 @@ FTX_XP33_ONLY = A2O1A1Ixp33 \
                 AOI222xp33 AOI311xp33 AOI321xp33 AOI32xp33 AOI331xp33 AOI332xp33 AOI333xp33 AOI33xp33 \
                 OAI222xp33 OAI311xp33 OAI321xp33 OAI322xp33 OAI32xp33 OAI331xp33 OAI332xp33 OAI333xp33 OAI33xp33
 override export DONT_USE_CELLS = DFFHQx4_ASAP7_75t_* $(addsuffix _ASAP7_75t_*,$(FTX_XP33_ONLY))
+
+# Late kit update (make port-update)
+# The derived kit's Liberty, extraction rules and layer RC, with every xp33 cell barred
+ifneq ($(KIT_UPDATE),)
+export LIB_DIR = $(KIT_UPDATE)/lib/NLDM
+override export SET_RC_TCL = $(KIT_UPDATE)/setRC.tcl
+override export RCX_RULES = $(KIT_UPDATE)/rcx_patterns.rules
+override DONT_USE_CELLS += *xp33_ASAP7_75t_*
+endif

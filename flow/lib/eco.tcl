@@ -10,6 +10,11 @@
 #                        comments) whose nets lose their wires and are routed again
 # ECO_REROUTE_INSTANCES  optional, 1: every signal net of an instance that has a pin on
 #                        a changed net is routed again as well (clock nets aside)
+# ECO_EXTRACT     optional, 1: parasitics extracted afresh with RCX_RULES, in place of
+#                 the routed run's SPEF (a kit update that changes the rules)
+# ECO_FOOTPRINT   optional, geometry: a pin keeps its wires wherever its shapes and
+#                 place stay the same (default vt: only across threshold voltages)
+# ECO_PADDING     optional: free sites kept on either side of a new or moved cell (1)
 # The variant's RESULTS_DIR receives 5_route.odb and 5_route.sdc, from which the flow's
 # own fill, final report and GDS steps run again.
 #
@@ -36,12 +41,22 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $base/6_final.odb
 read_sdc $base/6_final.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(SET_RC_TCL)
 set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $base/6_final.spef
-}
 set block [ord::get_db_block]
+
+# Parasitics of the routed database
+set spef $base/6_final.spef
+if {[info exists ::env(ECO_EXTRACT)] && $::env(ECO_EXTRACT) eq "1"} {
+  set spef $::env(RESULTS_DIR)/eco_start.spef
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  puts "eco: parasitics extracted with $::env(RCX_RULES)"
+}
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
 
 source [file join [file dirname [info script]] report.tcl]
 proc eco_figures {label} {
@@ -59,7 +74,47 @@ proc footprint {master} {
   return [regsub {_ASAP7_75t_(R|L|SL)$} [$master getName] {}]
 }
 
-# Signature of each net: its pins with their cells' footprints and places
+# With ECO_FOOTPRINT geometry, a pin is known by its shapes alone: the kit's xp33 and
+# xp5 or xp67 cells of one width differ in a few pins at most (INVxp33 and INVxp67 in
+# none), so a swap keeps the wires of the pins that stay as drawn.
+set ::eco_geometry [expr {[info exists ::env(ECO_FOOTPRINT)] && $::env(ECO_FOOTPRINT) eq "geometry"}]
+proc shapes {boxes} {
+  set list {}
+  foreach box $boxes {
+    lappend list "[[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
+  return [lsort $list]
+}
+proc pin_footprint {master mterm} {
+  if {!$::eco_geometry} {
+    return [footprint $master]
+  }
+  set key "[$master getName]/[$mterm getName]"
+  if {![info exists ::eco_pin_shapes($key)]} {
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      lappend boxes {*}[$mpin getGeometry]
+    }
+    set ::eco_pin_shapes($key) [shapes $boxes]
+  }
+  return $::eco_pin_shapes($key)
+}
+proc cell_footprint {master} {
+  if {!$::eco_geometry} {
+    return [footprint $master]
+  }
+  set key [$master getName]
+  if {![info exists ::eco_cell_shapes($key)]} {
+    set pins {}
+    foreach mterm [$master getMTerms] {
+      lappend pins "[$mterm getName] [pin_footprint $master $mterm]"
+    }
+    set ::eco_cell_shapes($key) "[$master getWidth] [$master getHeight] [lsort $pins] [shapes [$master getObstructions]]"
+  }
+  return $::eco_cell_shapes($key)
+}
+
+# Signature of each net: its pins with their shapes and places
 proc net_signatures {block} {
   set signatures [dict create]
   foreach net [$block getNets] {
@@ -67,7 +122,8 @@ proc net_signatures {block} {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [footprint [$inst getMaster]] [$inst getLocation] [$inst getOrient]"
+      set mterm [$iterm getMTerm]
+      lappend pins "[$inst getName]/[$mterm getName] [pin_footprint [$inst getMaster] $mterm] [$inst getLocation] [$inst getOrient]"
     }
     foreach bterm [$net getBTerms] {
       lappend pins [$bterm getName]
@@ -99,7 +155,7 @@ if {[file exists $drc_report]} {
 set before [net_signatures $block]
 set placed_before [dict create]
 foreach inst [$block getInsts] {
-  dict set placed_before [$inst getName] "[footprint [$inst getMaster]] [$inst getLocation]"
+  dict set placed_before [$inst getName] "[cell_footprint [$inst getMaster]] [$inst getLocation]"
 }
 # cells that the level's own edits move, legalized with the repairs' new cells
 set ::eco_movable {}
@@ -114,7 +170,7 @@ global_route -start_incremental
 if {[info exists ::env(ECO_PRE_TCL)] && $::env(ECO_PRE_TCL) ne ""} {
   source $::env(ECO_PRE_TCL)
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $base/6_final.spef
+    read_spef -corner $corner $spef
   }
   eco_figures "after [file tail $::env(ECO_PRE_TCL)]"
 }
@@ -155,7 +211,7 @@ set movable {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && $name ni $::eco_movable && [dict exists $placed_before $name]
-      && [dict get $placed_before $name] eq "[footprint [$inst getMaster]] [$inst getLocation]"} {
+      && [dict get $placed_before $name] eq "[cell_footprint [$inst getMaster]] [$inst getLocation]"} {
     $inst setPlacementStatus LOCKED
     incr locked
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
@@ -166,9 +222,10 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "eco: [llength $movable] cells to legalize with padding, $locked locked"
+set padding [expr {[info exists ::env(ECO_PADDING)] && $::env(ECO_PADDING) ne "" ? $::env(ECO_PADDING) : 1}]
+puts "eco: [llength $movable] cells to legalize with $padding free sites beside them, $locked locked"
 if {[llength $movable]} {
-  set_placement_padding -instances $movable -left 1 -right 1
+  set_placement_padding -instances $movable -left $padding -right $padding
 }
 detailed_placement
 if {[llength $movable]} {
