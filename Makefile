@@ -149,8 +149,8 @@ ci-flow:
 	$(MAKE) scan-shift-port scan-shift-port-bad scan-shift-port-sram-bad SCAN_PORT_DB=$(PORT_RESULTS)/3_place.odb
 	$(MAKE) cluster-early-synth PORT_VARIANT=base
 
-# The four-state run and its bad input
-ci-checks: xcheck xcheck-bad
+# The four-state run and the kit update check, with their bad inputs
+ci-checks: xcheck xcheck-bad eco-update-bad
 
 # The flow runs beside the function checks; its log is printed when both are done.
 ci:

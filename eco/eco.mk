@@ -18,7 +18,11 @@ $(KIT_UPDATE_DIR)/manifest.json: eco/kit_update/derive_kit.py
 # The ECO session reads the installed Liberty, so that the signed netlist times before its
 # swaps, and bars xp33 cells by the dont-use list; the later steps read the derived kit's.
 PORT_UPDATE_BASE = eco3
+PORT_UPDATE_SPEF = $(PORT_WORK)/results/asap7/ftx_port/update/eco_start.spef
 port-update: kit-update
+	$(PORT_ORFS) KIT_UPDATE=$(KIT_UPDATE_DIR) FLOW_VARIANT=update run RUN_SCRIPT=$(PROJECT)/eco/kit_update/extract.tcl \
+	  RUN_LOG_NAME_STEM=extract ECO_BASE=$(PORT_WORK)/results/asap7/ftx_port/$(PORT_UPDATE_BASE) \
+	  ECO_SPEF=$(PORT_UPDATE_SPEF)
 	$(PORT_ORFS) KIT_UPDATE=$(KIT_UPDATE_DIR) LIB_DIR=$(KIT_UPDATE_PLATFORM)/lib/NLDM FLOW_VARIANT=update \
 	  run RUN_SCRIPT=$(PROJECT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_BASE=$(PORT_WORK)/results/asap7/ftx_port/$(PORT_UPDATE_BASE) \
@@ -26,7 +30,7 @@ port-update: kit-update
 	  ECO_GRT_TCL=$(PROJECT)/flow/ftx_port/global_route.tcl \
 	  ECO_PRE_TCL=$(PROJECT)/eco/kit_update/swap_banned.tcl ECO_REPAIRS='design setup hold' \
 	  ECO_SETUP_SLACK_MARGIN=$(PORT_ECO_SETUP_SLACK_MARGIN) \
-	  ECO_EXTRACT=1 ECO_FOOTPRINT=geometry ECO_PADDING=0
+	  ECO_SPEF=$(PORT_UPDATE_SPEF) ECO_FOOTPRINT=geometry ECO_PADDING=0
 	$(PORT_ORFS) KIT_UPDATE=$(KIT_UPDATE_DIR) FLOW_VARIANT=update do-finish do-gds
 	$(PORT_ORFS) KIT_UPDATE=$(KIT_UPDATE_DIR) FLOW_VARIANT=update run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl \
 	  RUN_LOG_NAME_STEM=net_names

@@ -10,8 +10,8 @@
 #                        comments) whose nets lose their wires and are routed again
 # ECO_REROUTE_INSTANCES  optional, 1: every signal net of an instance that has a pin on
 #                        a changed net is routed again as well (clock nets aside)
-# ECO_EXTRACT     optional, 1: parasitics extracted afresh with RCX_RULES, in place of
-#                 the routed run's SPEF (a kit update that changes the rules)
+# ECO_SPEF        optional: parasitics in place of the routed run's SPEF (a kit update
+#                 extracts its own in a session before this one)
 # ECO_FOOTPRINT   optional, geometry: a pin keeps its wires wherever its shapes and
 #                 place stay the same (default vt: only across threshold voltages)
 # ECO_PADDING     optional: free sites kept on either side of a new or moved cell (1)
@@ -47,13 +47,10 @@ set block [ord::get_db_block]
 
 # Parasitics of the routed database
 set spef $base/6_final.spef
-if {[info exists ::env(ECO_EXTRACT)] && $::env(ECO_EXTRACT) eq "1"} {
-  set spef $::env(RESULTS_DIR)/eco_start.spef
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  puts "eco: parasitics extracted with $::env(RCX_RULES)"
+if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
+  set spef $::env(ECO_SPEF)
 }
+puts "eco: parasitics from $spef"
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
