@@ -3,7 +3,7 @@
 KIT_UPDATE_DIR = $(PROJECT)/build/kit_update
 KIT_UPDATE_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
-.PHONY: kit-update port-update
+.PHONY: kit-update port-update port-update-views cluster-update
 
 # The derived kit: Liberty without xp33 cells, rules and layer RC at 1.15 times the
 # capacitance on M1 to M7
@@ -34,3 +34,33 @@ port-update: kit-update
 	$(PORT_ORFS) KIT_UPDATE=$(KIT_UPDATE_DIR) FLOW_VARIANT=update do-finish do-gds
 	$(PORT_ORFS) KIT_UPDATE=$(KIT_UPDATE_DIR) FLOW_VARIANT=update run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl \
 	  RUN_LOG_NAME_STEM=net_names
+
+# Partition views from the update, for the top (the LEF is the signed one's: pins and
+# outline are kept)
+PORT_UPDATE_VIEWS = $(PORT_WORK)/views_update
+CLUSTER_UPDATE_VIEWS = $(PROJECT)/build/ftx_cluster_views_update
+port-update-views:
+	$(MAKE) cluster-views PORT_VARIANT=update KIT_UPDATE=$(KIT_UPDATE_DIR) PORT_VIEWS=$(PORT_UPDATE_VIEWS) \
+	  CLUSTER_VIEWS=$(CLUSTER_UPDATE_VIEWS)
+
+# Top: the same swaps and repairs on the top's routed database, against the updated
+# partition views. As in the top's own ECO, pins left without access move their new
+# neighbours away, and every net of an instance on a changed net is routed again.
+CLUSTER_UPDATE_BASE ?= base
+CLUSTER_UPDATE_ORFS = OMP_NUM_THREADS=$(CLUSTER_THREADS) $(MAKE) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT)/flow/ftx_cluster/config.mk WORK_HOME=$(CLUSTER_WORK) NUM_CORES=$(CLUSTER_THREADS) \
+  PORT_VIEWS=$(CLUSTER_UPDATE_VIEWS) KIT_UPDATE=$(KIT_UPDATE_DIR) FLOW_VARIANT=update
+CLUSTER_UPDATE_SPEF = $(CLUSTER_WORK)/results/asap7/ftx_cluster/update/eco_start.spef
+cluster-update: kit-update
+	$(CLUSTER_UPDATE_ORFS) run RUN_SCRIPT=$(PROJECT)/eco/kit_update/extract.tcl RUN_LOG_NAME_STEM=extract \
+	  ECO_BASE=$(CLUSTER_WORK)/results/asap7/ftx_cluster/$(CLUSTER_UPDATE_BASE) ECO_SPEF=$(CLUSTER_UPDATE_SPEF)
+	$(CLUSTER_UPDATE_ORFS) LIB_DIR=$(KIT_UPDATE_PLATFORM)/lib/NLDM run RUN_SCRIPT=$(PROJECT)/flow/lib/eco.tcl \
+	  RUN_LOG_NAME_STEM=eco \
+	  ECO_BASE=$(CLUSTER_WORK)/results/asap7/ftx_cluster/$(CLUSTER_UPDATE_BASE) \
+	  ECO_DRC_REPORT=$(CLUSTER_WORK)/reports/asap7/ftx_cluster/$(CLUSTER_UPDATE_BASE)/5_route_drc.rpt \
+	  ECO_GRT_TCL=$(PROJECT)/flow/ftx_cluster/global_route.tcl \
+	  ECO_PRE_TCL=$(PROJECT)/eco/kit_update/swap_banned.tcl ECO_REPAIRS='design setup hold' \
+	  ECO_SETUP_SLACK_MARGIN=$(CLUSTER_ECO_SETUP_SLACK_MARGIN) \
+	  ECO_SPEF=$(CLUSTER_UPDATE_SPEF) ECO_FOOTPRINT=geometry ECO_PADDING=0 ECO_REROUTE_INSTANCES=1 ECO_PIN_ACCESS=1
+	$(CLUSTER_UPDATE_ORFS) do-finish do-gds
+	$(CLUSTER_UPDATE_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl RUN_LOG_NAME_STEM=net_names

@@ -101,9 +101,10 @@ cluster-final: | $(CLUSTER_VIEW_FILES) $(CLUSTER_VIEWS)/ftx_port.gds
 # top's copy, a flow variant of its own (flow/lib/eco.tcl), then the flow's fill, final
 # report and merged GDS
 # The top's edits (flow/ftx_cluster/eco_top.tcl: clock leaves, the south east registers'
-# delay, delay cells), then slew and setup repair to a 5 ps margin. Every net of an
-# instance on a changed net is routed again, and the nets of the pins that earlier
-# attempts stopped on (eco_reroute_pins.txt).
+# delay, delay cells), then slew and setup repair to a 5 ps margin. New cells beside a
+# pin that has lost its access points move away. Every net of an instance on a changed
+# net is routed again, and the nets of the pins that earlier attempts stopped on
+# (eco_reroute_pins.txt).
 CLUSTER_ECO_RESULTS = $(CLUSTER_WORK)/results/asap7/ftx_cluster/eco
 CLUSTER_ECO_REPAIRS ?= design setup
 CLUSTER_ECO_SETUP_SLACK_MARGIN ?= 5
@@ -113,7 +114,7 @@ cluster-eco: | $(CLUSTER_VIEW_FILES) $(CLUSTER_VIEWS)/ftx_port.gds
 	  ECO_GRT_TCL=$(PROJECT)/flow/ftx_cluster/global_route.tcl \
 	  ECO_PRE_TCL=$(PROJECT)/flow/ftx_cluster/eco_top.tcl ECO_REPAIRS='$(CLUSTER_ECO_REPAIRS)' \
 	  ECO_SETUP_SLACK_MARGIN=$(CLUSTER_ECO_SETUP_SLACK_MARGIN) \
-	  ECO_REROUTE_INSTANCES=1 ECO_REROUTE_PINS=$(PROJECT)/flow/ftx_cluster/eco_reroute_pins.txt
+	  ECO_REROUTE_INSTANCES=1 ECO_REROUTE_PINS=$(PROJECT)/flow/ftx_cluster/eco_reroute_pins.txt ECO_PIN_ACCESS=1
 	$(CLUSTER_ORFS) FLOW_VARIANT=eco do-finish do-gds
 	$(CLUSTER_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl RUN_LOG_NAME_STEM=net_names
 

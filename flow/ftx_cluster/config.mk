@@ -36,6 +36,14 @@ FTX_XP33_ONLY = A2O1A1Ixp33 \
                 OAI222xp33 OAI311xp33 OAI321xp33 OAI322xp33 OAI32xp33 OAI331xp33 OAI332xp33 OAI333xp33 OAI33xp33
 override export DONT_USE_CELLS = DFFHQx4_ASAP7_75t_* $(addsuffix _ASAP7_75t_*,$(FTX_XP33_ONLY))
 
+# Late kit update (make cluster-update), as in the partition's settings
+ifneq ($(KIT_UPDATE),)
+export LIB_DIR = $(KIT_UPDATE)/lib/NLDM
+override export SET_RC_TCL = $(KIT_UPDATE)/setRC.tcl
+override export RCX_RULES = $(KIT_UPDATE)/rcx_patterns.rules
+override DONT_USE_CELLS += *xp33_ASAP7_75t_*
+endif
+
 # Synthesis
 # The design description's files less the partition's own, package first. The partition
 # is a black box, known by its Liberty view.

@@ -15,6 +15,8 @@
 # ECO_FOOTPRINT   optional, geometry: a pin keeps its wires wherever its shapes and
 #                 place stay the same (default vt: only across threshold voltages)
 # ECO_PADDING     optional: free sites kept on either side of a new or moved cell (1)
+# ECO_PIN_ACCESS  optional, 1: pin access is worked out after legalization, and new or
+#                 moved cells beside a pin left without an access point move away
 # The variant's RESULTS_DIR receives 5_route.odb and 5_route.sdc, from which the flow's
 # own fill, final report and GDS steps run again.
 #
@@ -228,6 +230,70 @@ detailed_placement
 if {[llength $movable]} {
   set_placement_padding -instances $movable -left 0 -right 0
 }
+
+# Pin access
+# cluster-eco-1 and -2 stopped in the router (DRT-1231) on register pins that had lost
+# every access point beside the new cells. The router's own pin access finds such pins in
+# five minutes at the top; the new or moved cells within a micron of them move away, with
+# four free sites on either side, and the check runs again.
+if {[info exists ::env(ECO_PIN_ACCESS)] && $::env(ECO_PIN_ACCESS) eq "1"} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set access_arguments {}
+  append_env_var access_arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var access_arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  set movable_names [lmap cell $movable {get_full_name $cell}]
+  set reach [$block getDbUnitsPerMicron]
+  for {set round 1} {1} {incr round} {
+    pin_access {*}$access_arguments
+    set blocked {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] ne "CORE"} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$iterm getPrefAccessPoints]] == 0} {
+          lappend blocked "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+    puts "eco: pin access round $round, [llength $blocked] pins without an access point: [join [lrange $blocked 0 19] { }]"
+    if {![llength $blocked]} break
+    if {$round == 3} {
+      error "eco: pins without an access point after three rounds"
+    }
+    set near {}
+    foreach name [lsort -unique [lmap pin $blocked {file dirname $pin}]] {
+      set box [[$block findInst $name] getBBox]
+      foreach other $movable_names {
+        set other_box [[$block findInst $other] getBBox]
+        if {[$other_box xMax] >= [$box xMin] - $reach && [$other_box xMin] <= [$box xMax] + $reach
+            && [$other_box yMax] >= [$box yMin] - $reach && [$other_box yMin] <= [$box yMax] + $reach} {
+          lappend near $other
+        }
+      }
+    }
+    set near [lsort -unique $near]
+    if {![llength $near]} {
+      error "eco: pins without an access point and no new or moved cell beside them"
+    }
+    puts "eco: [llength $near] new or moved cells beside them move away"
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $near} {
+        $inst setPlacementStatus LOCKED
+      }
+    }
+    set cells [get_cells $near]
+    set_placement_padding -instances $cells -left 4 -right 4
+    detailed_placement
+    set_placement_padding -instances $cells -left 0 -right 0
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+      }
+    }
+  }
+}
+
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
