@@ -14,7 +14,9 @@ $(KIT_UPDATE_DIR)/manifest.json: eco/kit_update/derive_kit.py
 
 # Partition: every xp33 cell to its next drive, then slew, setup and hold repair at the
 # new capacitance, on port-eco-3 (the signed database). The pins whose shapes stay keep
-# their wires, and the wider cells move with no free site beside them.
+# their wires, and the wider cells move with no free site beside them. As in the top's
+# ECO, every net of an instance on a changed net is routed again, with the nets of the
+# pins that earlier attempts stopped on (reroute_pins_port.txt).
 # The ECO session reads the installed Liberty, so that the signed netlist times before its
 # swaps, and bars xp33 cells by the dont-use list; the later steps read the derived kit's.
 PORT_UPDATE_BASE = eco3
@@ -30,7 +32,8 @@ port-update: kit-update
 	  ECO_GRT_TCL=$(PROJECT)/flow/ftx_port/global_route.tcl \
 	  ECO_PRE_TCL=$(PROJECT)/eco/kit_update/swap_banned.tcl ECO_REPAIRS='design setup hold' \
 	  ECO_SETUP_SLACK_MARGIN=$(PORT_ECO_SETUP_SLACK_MARGIN) \
-	  ECO_SPEF=$(PORT_UPDATE_SPEF) ECO_FOOTPRINT=geometry ECO_PADDING=0
+	  ECO_SPEF=$(PORT_UPDATE_SPEF) ECO_FOOTPRINT=geometry ECO_PADDING=0 ECO_PIN_ACCESS=1 \
+	  ECO_REROUTE_INSTANCES=1 ECO_REROUTE_PINS=$(PROJECT)/eco/kit_update/reroute_pins_port.txt
 	$(PORT_ORFS) KIT_UPDATE=$(KIT_UPDATE_DIR) FLOW_VARIANT=update do-finish do-gds
 	$(PORT_ORFS) KIT_UPDATE=$(KIT_UPDATE_DIR) FLOW_VARIANT=update run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl \
 	  RUN_LOG_NAME_STEM=net_names

@@ -5,7 +5,7 @@ name = "ftx_cluster_update"
 
 [vars]
 variant = "update"
-start = "eco"
+start = "base"
 
 [files]
 synth = "build/ftx_cluster/results/asap7/ftx_cluster/base/1_2_yosys.v"
