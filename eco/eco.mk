@@ -3,7 +3,7 @@
 KIT_UPDATE_DIR = $(PROJECT)/build/kit_update
 KIT_UPDATE_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
-.PHONY: kit-update port-update port-update-views cluster-update
+.PHONY: kit-update port-update port-update2 port-update-synth port-update-views cluster-update
 
 # The derived kit: Liberty without xp33 cells, rules and layer RC at 1.15 times the
 # capacitance on M1 to M7
@@ -19,24 +19,38 @@ $(KIT_UPDATE_DIR)/manifest.json: eco/kit_update/derive_kit.py
 # pins that earlier attempts stopped on (reroute_pins_port.txt).
 # The ECO session reads the installed Liberty, so that the signed netlist times before its
 # swaps, and bars xp33 cells by the dont-use list; the later steps read the derived kit's.
-PORT_UPDATE_BASE = eco3
-PORT_UPDATE_SPEF = $(PORT_WORK)/results/asap7/ftx_port/update/eco_start.spef
-port-update: kit-update
-	$(PORT_ORFS) KIT_UPDATE=$(KIT_UPDATE_DIR) FLOW_VARIANT=update run RUN_SCRIPT=$(PROJECT)/eco/kit_update/extract.tcl \
-	  RUN_LOG_NAME_STEM=extract ECO_BASE=$(PORT_WORK)/results/asap7/ftx_port/$(PORT_UPDATE_BASE) \
-	  ECO_SPEF=$(PORT_UPDATE_SPEF)
-	$(PORT_ORFS) KIT_UPDATE=$(KIT_UPDATE_DIR) LIB_DIR=$(KIT_UPDATE_PLATFORM)/lib/NLDM FLOW_VARIANT=update \
+# $(1) variant, $(2) the variant it starts from, $(3) edits ahead of the repairs, $(4)
+# setup margin in ps
+define port_update_round
+	$(PORT_ORFS) KIT_UPDATE=$(KIT_UPDATE_DIR) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(PROJECT)/eco/kit_update/extract.tcl \
+	  RUN_LOG_NAME_STEM=extract ECO_BASE=$(PORT_WORK)/results/asap7/ftx_port/$(2) \
+	  ECO_SPEF=$(PORT_WORK)/results/asap7/ftx_port/$(1)/eco_start.spef
+	$(PORT_ORFS) KIT_UPDATE=$(KIT_UPDATE_DIR) LIB_DIR=$(KIT_UPDATE_PLATFORM)/lib/NLDM FLOW_VARIANT=$(1) \
 	  run RUN_SCRIPT=$(PROJECT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  ECO_BASE=$(PORT_WORK)/results/asap7/ftx_port/$(PORT_UPDATE_BASE) \
-	  ECO_DRC_REPORT=$(PORT_WORK)/reports/asap7/ftx_port/$(PORT_UPDATE_BASE)/5_route_drc.rpt \
+	  ECO_BASE=$(PORT_WORK)/results/asap7/ftx_port/$(2) \
+	  ECO_DRC_REPORT=$(PORT_WORK)/reports/asap7/ftx_port/$(2)/5_route_drc.rpt \
 	  ECO_GRT_TCL=$(PROJECT)/flow/ftx_port/global_route.tcl \
-	  ECO_PRE_TCL=$(PROJECT)/eco/kit_update/swap_banned.tcl ECO_REPAIRS='design setup hold' \
-	  ECO_SETUP_SLACK_MARGIN=$(PORT_ECO_SETUP_SLACK_MARGIN) \
-	  ECO_SPEF=$(PORT_UPDATE_SPEF) ECO_FOOTPRINT=geometry ECO_PADDING=0 ECO_PIN_ACCESS=1 \
-	  ECO_REROUTE_INSTANCES=1 ECO_REROUTE_PINS=$(PROJECT)/eco/kit_update/reroute_pins_port.txt
-	$(PORT_ORFS) KIT_UPDATE=$(KIT_UPDATE_DIR) FLOW_VARIANT=update do-finish do-gds
-	$(PORT_ORFS) KIT_UPDATE=$(KIT_UPDATE_DIR) FLOW_VARIANT=update run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl \
+	  ECO_PRE_TCL=$(3) ECO_REPAIRS='design setup hold' ECO_SETUP_SLACK_MARGIN=$(4) \
+	  ECO_SPEF=$(PORT_WORK)/results/asap7/ftx_port/$(1)/eco_start.spef ECO_FOOTPRINT=geometry ECO_PADDING=0 \
+	  ECO_PIN_ACCESS=1 ECO_REROUTE_INSTANCES=1 ECO_REROUTE_PINS=$(PROJECT)/eco/kit_update/reroute_pins_port.txt
+	$(PORT_ORFS) KIT_UPDATE=$(KIT_UPDATE_DIR) FLOW_VARIANT=$(1) do-finish do-gds
+	$(PORT_ORFS) KIT_UPDATE=$(KIT_UPDATE_DIR) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl \
 	  RUN_LOG_NAME_STEM=net_names
+endef
+
+port-update: kit-update
+	$(call port_update_round,update,eco3,$(PROJECT)/eco/kit_update/swap_banned.tcl,$(PORT_ECO_SETUP_SLACK_MARGIN))
+
+# Second round, on the first round's extracted layout: the first round's repairs read
+# the signed layout's wires, and 22,394 nets were routed again after them (sign-off of
+# update: setup -39.9 ps at SS, hold -10.4 ps at FF, 31 pins over the slew limit).
+port-update2: kit-update
+	$(call port_update_round,update2,update,,10)
+
+# The frozen RTL synthesized with the updated kit, for the equivalence check: the frozen
+# synthesis netlist holds xp33 cells, which the updated kit's Liberty lacks.
+port-update-synth: kit-update
+	$(PORT_ORFS) KIT_UPDATE=$(KIT_UPDATE_DIR) FLOW_VARIANT=update_synth synth
 
 # Partition views from the update, for the top (the LEF is the signed one's: pins and
 # outline are kept)
