@@ -3,7 +3,7 @@
 KIT_UPDATE_DIR = $(PROJECT)/build/kit_update
 KIT_UPDATE_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
-.PHONY: kit-update port-update port-update2 port-update-synth port-update-views cluster-update
+.PHONY: kit-update port-update port-update2 port-update-synth port-update-views cluster-update cluster-update-synth
 
 # The derived kit: Liberty without xp33 cells, rules and layer RC at 1.15 times the
 # capacitance on M1 to M7
@@ -66,12 +66,12 @@ port-update-views:
 CLUSTER_UPDATE_BASE ?= base
 CLUSTER_UPDATE_ORFS = OMP_NUM_THREADS=$(CLUSTER_THREADS) $(MAKE) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT)/flow/ftx_cluster/config.mk WORK_HOME=$(CLUSTER_WORK) NUM_CORES=$(CLUSTER_THREADS) \
-  PORT_VIEWS=$(CLUSTER_UPDATE_VIEWS) KIT_UPDATE=$(KIT_UPDATE_DIR) FLOW_VARIANT=update
+  PORT_VIEWS=$(CLUSTER_UPDATE_VIEWS) KIT_UPDATE=$(KIT_UPDATE_DIR)
 CLUSTER_UPDATE_SPEF = $(CLUSTER_WORK)/results/asap7/ftx_cluster/update/eco_start.spef
 cluster-update: kit-update
-	$(CLUSTER_UPDATE_ORFS) run RUN_SCRIPT=$(PROJECT)/eco/kit_update/extract.tcl RUN_LOG_NAME_STEM=extract \
+	$(CLUSTER_UPDATE_ORFS) FLOW_VARIANT=update run RUN_SCRIPT=$(PROJECT)/eco/kit_update/extract.tcl RUN_LOG_NAME_STEM=extract \
 	  ECO_BASE=$(CLUSTER_WORK)/results/asap7/ftx_cluster/$(CLUSTER_UPDATE_BASE) ECO_SPEF=$(CLUSTER_UPDATE_SPEF)
-	$(CLUSTER_UPDATE_ORFS) LIB_DIR=$(KIT_UPDATE_PLATFORM)/lib/NLDM run RUN_SCRIPT=$(PROJECT)/flow/lib/eco.tcl \
+	$(CLUSTER_UPDATE_ORFS) FLOW_VARIANT=update LIB_DIR=$(KIT_UPDATE_PLATFORM)/lib/NLDM run RUN_SCRIPT=$(PROJECT)/flow/lib/eco.tcl \
 	  RUN_LOG_NAME_STEM=eco \
 	  ECO_BASE=$(CLUSTER_WORK)/results/asap7/ftx_cluster/$(CLUSTER_UPDATE_BASE) \
 	  ECO_DRC_REPORT=$(CLUSTER_WORK)/reports/asap7/ftx_cluster/$(CLUSTER_UPDATE_BASE)/5_route_drc.rpt \
@@ -79,5 +79,9 @@ cluster-update: kit-update
 	  ECO_PRE_TCL=$(PROJECT)/eco/kit_update/swap_banned.tcl ECO_REPAIRS='design setup hold' \
 	  ECO_SETUP_SLACK_MARGIN=$(CLUSTER_ECO_SETUP_SLACK_MARGIN) \
 	  ECO_SPEF=$(CLUSTER_UPDATE_SPEF) ECO_FOOTPRINT=geometry ECO_PADDING=0 ECO_REROUTE_INSTANCES=1 ECO_PIN_ACCESS=1
-	$(CLUSTER_UPDATE_ORFS) do-finish do-gds
-	$(CLUSTER_UPDATE_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl RUN_LOG_NAME_STEM=net_names
+	$(CLUSTER_UPDATE_ORFS) FLOW_VARIANT=update do-finish do-gds
+	$(CLUSTER_UPDATE_ORFS) FLOW_VARIANT=update run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl RUN_LOG_NAME_STEM=net_names
+
+# The top's RTL synthesized with the updated kit, for the equivalence check
+cluster-update-synth: kit-update
+	$(CLUSTER_UPDATE_ORFS) FLOW_VARIANT=update_synth synth

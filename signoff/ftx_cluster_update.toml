@@ -8,7 +8,8 @@ variant = "update"
 start = "base"
 
 [files]
-synth = "build/ftx_cluster/results/asap7/ftx_cluster/base/1_2_yosys.v"
+# the frozen RTL synthesized with the updated kit (make cluster-update-synth)
+synth = "build/ftx_cluster/results/asap7/ftx_cluster/update_synth/1_2_yosys.v"
 odb = "build/ftx_cluster/results/asap7/ftx_cluster/$variant/6_final.odb"
 gds = "build/ftx_cluster/results/asap7/ftx_cluster/$variant/6_final.gds"
 

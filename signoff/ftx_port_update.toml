@@ -4,10 +4,11 @@ include = ["signoff/ftx_port_common.toml"]
 name = "ftx_port_update"
 
 [vars]
-variant = "update"
+variant = "update2"
 
 [files]
-synth = "build/ftx_port/results/asap7/ftx_port/base/1_2_yosys.v"
+# the frozen RTL synthesized with the updated kit (make port-update-synth)
+synth = "build/ftx_port/results/asap7/ftx_port/update_synth/1_2_yosys.v"
 odb = "build/ftx_port/results/asap7/ftx_port/$variant/6_final.odb"
 gds = "build/ftx_port/results/asap7/ftx_port/$variant/6_final.gds"
 
