@@ -43,9 +43,11 @@ port-update: kit-update
 
 # Second round, on the first round's extracted layout: the first round's repairs read
 # the signed layout's wires, and 22,394 nets were routed again after them (sign-off of
-# update: setup -39.9 ps at SS, hold -10.4 ps at FF, 31 pins over the slew limit).
+# update: setup -39.9 ps at SS, hold -10.4 ps at FF, 31 pins over the slew limit, port
+# register skew 54.3 ps at FF). One more clock buffer on every branch but the port
+# registers' (port_clock.tcl).
 port-update2: kit-update
-	$(call port_update_round,update2,update,,10)
+	$(call port_update_round,update2,update,$(PROJECT)/eco/kit_update/port_clock.tcl,10)
 
 # The frozen RTL synthesized with the updated kit, for the equivalence check: the frozen
 # synthesis netlist holds xp33 cells, which the updated kit's Liberty lacks.
