@@ -13,6 +13,16 @@ COMPONENT = re.compile(
     r"-\s+(\S+)\s+(\S+)(?:.*?\+\s+(PLACED|FIXED|COVER|UNPLACED)(?:\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+))?)?", re.S)
 
 
+def function(master):
+    """A kit cell's function: its name without drive strength and threshold voltage.
+
+    The delay cells (HB1 to HB4) are buffers.
+    """
+    match = re.fullmatch(r"(.+?)x(?:p?\d+(?:p\d+)?)f?_ASAP7_75t_(?:R|L|SL|SRAM)", master)
+    base = match.group(1) if match else master
+    return "BUF" if re.fullmatch(r"HB\d", base) else base
+
+
 def read_def(path):
     text = open(path).read()
     die = re.search(r"^DIEAREA\s+(.*?);", text, re.M)
@@ -64,10 +74,22 @@ def main():
 
     fillers = re.compile(r"^(FILLER|DECAP|TAPCELL|PHY_)")
     kept = [name for name in start if name in eco and not fillers.match(name)]
-    resized = sum(1 for name in kept if start[name][0] != eco[name][0])
-    added = sum(1 for name in eco if name not in start and not fillers.match(name))
-    removed = sum(1 for name in start if name not in eco and not fillers.match(name))
-    print(f"instances: {len(kept)} kept, {resized} resized, {added} added, {removed} removed (fill and taps aside)")
+    resized = [name for name in kept if start[name][0] != eco[name][0]]
+    added = [name for name in eco if name not in start and not fillers.match(name)]
+    removed = [name for name in start if name not in eco and not fillers.match(name)]
+
+    # A resized cell keeps its function; an added one is a buffer, delay cell or inverter
+    changed = [f"{name} {start[name][0]} to {eco[name][0]}" for name in resized
+               if function(start[name][0]) != function(eco[name][0])]
+    report(not changed, f"{len(resized)} resized cells, {len(changed)} of another function"
+           + (f": {'; '.join(changed[:5])}" if changed else ""))
+    foreign = [f"{name} {eco[name][0]}" for name in added
+               if function(eco[name][0]) not in ("BUF", "INV")]
+    report(not foreign, f"{len(added)} added cells, {len(foreign)} not a buffer or inverter"
+           + (f": {'; '.join(foreign[:5])}" if foreign else ""))
+    report(not removed, f"{len(removed)} removed cells" + (f": {' '.join(removed[:10])}" if removed else ""))
+    print(f"instances: {len(kept)} kept, {len(resized)} resized, {len(added)} added, {len(removed)} removed"
+          " (fill and taps aside)")
     return 1 if failures else 0
 
 

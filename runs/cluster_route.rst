@@ -777,3 +777,28 @@ Hold at FF on the PHY credit inputs came from -31.9 to -16.2 ps with the partiti
 slower ``phy_credit`` input path; at TT the credit inputs pass. The hold misses left at
 FF are the credit inputs of five partitions, 97 fabric inputs into the slices' pin
 registers and 62 paths inside slice 4 from its pin registers.
+
+cluster-eco-2 and cluster-eco-3
+-------------------------------
+
+The same ECO again (6 threads), with two additions in ``eco.tcl`` for the top:
+
+* every signal net of an instance that has a pin on a changed net is routed again
+  (``ECO_REROUTE_INSTANCES``), and the nets of the pins named by earlier stops
+  (``flow/ftx_cluster/eco_reroute_pins.txt``): 1,666 changed nets became 8,316;
+* cluster-eco-3 only: after legalization the router's own pin access runs (6 minutes),
+  and new or moved cells beside a pin left without an access point would move away
+  (``ECO_PIN_ACCESS``). It found none::
+
+     eco: pin access round 1, 0 pins without an access point:
+
+cluster-eco-2 passed the first stop and ended its first pass with 7,356 violations,
+then stopped in the third pass on another register pin, a data pin whose net was being
+routed again::
+
+   [ERROR DRT-1231] Pin u_slice0/pin_entry\[201\]$_DFF_P_/D does not have access point
+
+cluster-eco-3 routed clean: 12,100, 1,379, 657, 23 and 0 violations in five passes
+(1 h 33 min, 9.6 GB). Whether the pin access step or the extra net changed the router's
+course is not known; the stop is not understood, and the same stop came in the
+partition's kit update (``kit_update.rst``).

@@ -50,3 +50,53 @@ zero-length segments, and crashed on ``checkConnectivity break, net in_data[7]``
 written before and after ``extract_parasitics`` on port-eco-3 shrank from 1,003,586 to
 440,922 lines: extraction had rewritten most of the routed wires. Extraction now runs in
 its own session and the ECO session reads its SPEF.
+
+port-update-2 (stopped)
+-----------------------
+
+With extraction in its own session the ECO ran through: 7,321 cells swapped, 2,273 of
+them wider (1,256 NOR2, 355 NAND3, 305 O2A1O1I, 207 NOR3, 75 AOI31, 74 OAI31), then
+slew repair (51 resized, 261 buffers), setup repair (38 resized) and 118 hold buffers;
+6,673 cells were legalized (largest move 3.5 um) and 8,943 nets lost their wires. The
+router stopped in its third pass::
+
+   [ERROR DRT-1231] Pin u_packer.g_ring\[2\].g_lane\[4\].lane_value\[28\]$_DFF_P_/SE does not have access point
+
+It is the stop that cluster-eco-1 and cluster-eco-2 met at the top (``cluster_route.rst``).
+
+port-update-3: the update's first round (variant ``update``)
+------------------------------------------------------------
+
+The same run with every net of an instance on a changed net routed again (13,451 more
+nets, 22,394 in all), that pin's net besides, and the router's pin access after
+legalization (no pin without access). The router ended clean after seven passes (11,041,
+1,735, 1,323, 61, 8, 8 and 0 violations; 42 minutes, 16.7 GB); the round took 59 minutes
+from extraction to GDS. The flow's figures (its own constraints) before and after the
+swaps, on the derived parasitics::
+
+   eco: routed run
+   slow        -29.0     -131.4       11       23.7        0.0        0
+   fast         52.8        0.0        0        3.2        0.0        0
+   eco: after swap_banned.tcl
+   slow        -44.7     -549.9       37       23.7        0.0        0
+   fast         52.8        0.0        0       -7.7      -16.6        5
+
+``make eco-update-port``: no banned instance, the four SRAMs and the die as signed off,
+7,406 cells resized and 379 added. Sign-off of ``update`` (``signoff run -j 8
+signoff/ftx_port_update.toml``, variant ``update``, 18 minutes)::
+
+   FAIL  slack        setup/func/SS -39.9 ps (u_arbiter.rd_beat[0] to u_stamp.term_value[12], 42 endpoints);
+                      hold/func/FF -10.4 ps (phy_credit to phy_credit_q, 18 endpoints); hold/func/TT -4.4 ps
+   FAIL  clocks       port_skew/func/FF 54.3 ps, TT 46.7 ps against 45.45 (ack_nak_q the latest; SS 37.1 ps)
+   FAIL  electrical   slew/func/SS 31 pins over 320 ps, lane_value[11]/SI at 455.7 ps
+   FAIL  size, ERROR equiv, ERROR gatesim: the frozen synthesis netlist holds xp33 cells
+   FAIL  frozen       logic: 13378 changes
+   PASS  routing, drc, lvs, ir (0.32%), power (40.7 mW), bench, coverage, mutants, rtl and 14 more
+
+The repairs had timed the signed layout's wires, and 22,394 nets were routed afresh
+after them, so the slack came out 46 ps under the repair's own figure. The extra wire
+capacitance also slowed the long wires from ``clkbuf_1_1_0``, ``clkbuf_2_2_0`` and the
+port repeater to the port registers' leaves at the north edge, which came 45 to 58 ps
+after the mean of all registers at FF in sta. ``make port-update-synth`` synthesizes the
+frozen RTL with the updated kit (3 minutes, no xp33 cell), and the update's
+configuration compares with that netlist.
