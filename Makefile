@@ -172,8 +172,8 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: signoff signoff-build signoff-checks
 
-# The partition is signed off after its three ECO rounds, the top as the flow routed it
-# (cluster-eco has not yet finished a routed run and is left out).
+# The partition is signed off after its three ECO rounds, the top as the flow routed it;
+# the top's own ECO (cluster-eco) is built too. Then the late kit update on both levels.
 signoff-build:
 	$(MAKE) port-final
 	$(MAKE) port-eco
@@ -182,12 +182,22 @@ signoff-build:
 	$(MAKE) port-views
 	$(MAKE) cluster-views
 	$(MAKE) cluster-final
+	$(MAKE) cluster-eco
+	$(MAKE) port-update
+	$(MAKE) port-update2
+	$(MAKE) port-update-synth
+	$(MAKE) port-update-views
+	$(MAKE) cluster-update-synth
+	$(MAKE) cluster-update
 
 signoff-checks:
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	signoff run -j $(THREADS) signoff/ftx_port.toml -D variant=$(PORT_VARIANT) --out $(SIGNOFF_OUT)/ftx_port || status=1; \
 	signoff run -j $(THREADS) signoff/ftx_cluster.toml -D variant=$(CLUSTER_VARIANT) --out $(SIGNOFF_OUT)/ftx_cluster || status=1; \
+	signoff run -j $(THREADS) signoff/ftx_port_update.toml --out $(SIGNOFF_OUT)/ftx_port_update || status=1; \
+	signoff run -j $(THREADS) signoff/ftx_cluster_update.toml --out $(SIGNOFF_OUT)/ftx_cluster_update || status=1; \
+	$(MAKE) eco-update-port eco-update-cluster || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) targets || status=1; \

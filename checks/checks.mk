@@ -49,12 +49,17 @@ xcheck-bad:
 # Kit update: no banned cell, macros and die as signed off, resized cells of the same
 # function, added cells only buffers and inverters, and the ECO's cell counts
 ECO_PORT_START ?= build/ftx_port/results/asap7/ftx_port/eco3/6_final.def
-ECO_PORT_DEF ?= build/ftx_port/results/asap7/ftx_port/update/6_final.def
+ECO_PORT_DEF ?= build/ftx_port/results/asap7/ftx_port/update2/6_final.def
+ECO_CLUSTER_START ?= build/ftx_cluster/results/asap7/ftx_cluster/base/6_final.def
+ECO_CLUSTER_DEF ?= build/ftx_cluster/results/asap7/ftx_cluster/update/6_final.def
 
-.PHONY: eco-update-port eco-update-bad
+.PHONY: eco-update-port eco-update-cluster eco-update-bad
 
 eco-update-port:
 	python3 checks/eco_update.py --start $(ECO_PORT_START) --eco $(ECO_PORT_DEF) --macro 'fakeram_.*'
+
+eco-update-cluster:
+	python3 checks/eco_update.py --start $(ECO_CLUSTER_START) --eco $(ECO_CLUSTER_DEF) --macro 'ftx_port'
 
 eco-update-bad:
 	python3 checks/eco_update.py --start tests/cases/eco_update_start.def --eco tests/cases/eco_update_good.def \

@@ -59,7 +59,7 @@ port-update-synth: kit-update
 PORT_UPDATE_VIEWS = $(PORT_WORK)/views_update
 CLUSTER_UPDATE_VIEWS = $(PROJECT)/build/ftx_cluster_views_update
 port-update-views:
-	$(MAKE) cluster-views PORT_VARIANT=update KIT_UPDATE=$(KIT_UPDATE_DIR) PORT_VIEWS=$(PORT_UPDATE_VIEWS) \
+	$(MAKE) cluster-views PORT_VARIANT=update2 KIT_UPDATE=$(KIT_UPDATE_DIR) PORT_VIEWS=$(PORT_UPDATE_VIEWS) \
 	  CLUSTER_VIEWS=$(CLUSTER_UPDATE_VIEWS)
 
 # Top: the same swaps and repairs on the top's routed database, against the updated
