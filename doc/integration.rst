@@ -186,3 +186,8 @@ The block is handed over as GDS, LEF, Liberty for the slow, fast and typical cor
 the netlist, SPEF and the SDC of each mode, all built from the repository by make. The
 pin order above is that of the LEF. For power analysis each of the 32 SRAMs is taken
 at 3 mW, an estimate from the SRAM's typical-only model.
+
+After the late kit update the partition's ECO database is the variant ``update2``
+(``make port-update2``), with the same LEF and pin order; its views for the top come from
+``make port-update-views``. The update is not signed off yet (setup and hold at the slow
+and fast corners). The SRAM figure stays at 3 mW each, as the update changes no macro.

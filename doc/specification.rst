@@ -904,6 +904,23 @@ detailed placement, repairs timing at the new capacitance and routes incremental
 first in the partition and then at the top with the new partition views. Pins, pin
 order, outline, logic and macro positions stay as signed off.
 
+The updated kit is derived by ``make kit-update`` from the installed one: the Liberty
+folder without the xp33 cells, and the extraction rules and the flow's layer RC with
+1.15 times the coupling and fringe capacitance on M1 to M7. The ECO swaps each xp33 cell
+for the next drive of its function at the same Vt (INVxp33 to INVxp67, NAND2xp33 to
+NAND2xp5, NOR2xp33 to NOR2xp67, NAND3xp33 to NAND3x1 and so on); a pin whose shapes are
+the same in both cells keeps its wires. Parasitics for the ECO come from a session of
+their own, because extraction rewrites the database's wires. The equivalence check
+compares with the frozen RTL synthesized with the updated kit, since the frozen
+synthesis netlist holds xp33 cells.
+
+The extra capacitance slows the long wires from the partition's tree to the port
+registers' leaves at the north edge, which came 54 ps after the mean arrival at FF.
+The second round therefore adds one BUFx4 on every other branch of the tree, which
+brings the port registers back within 5% of the period at every corner, at the cost of
+setup on the PHY outputs, whose registers now launch later (run port-update2 in the run
+record Late kit update).
+
 Model checking
 ==============
 

@@ -250,12 +250,72 @@ what followed.
      -
      -
      - ``cluster_route.rst``
+   * - cluster-eco-2 on cluster-route-7
+     - ftx_cluster
+     - ECO, stopped in the router's third pass (DRT-1231)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``cluster_route.rst``
+   * - cluster-eco-3 on cluster-route-7
+     - ftx_cluster
+     - ECO, GDS (sign-off figures)
+     - -95.8
+     - -2,286
+     - -18.4
+     - 0
+     - 0 (router)
+     -
+     - ``cluster_route.rst``
+   * - port-update-1, port-update-2 on port-eco-3
+     - ftx_port
+     - kit update, stopped in the router (broken wires after extraction; DRT-1231)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``kit_update.rst``
+   * - port-update-3 on port-eco-3 (variant update)
+     - ftx_port
+     - kit update round 1, GDS (sign-off figures)
+     - -39.9
+     - -452.7
+     - -10.4
+     - 0
+     - 0 (router)
+     -
+     - ``kit_update.rst``
+   * - port-update2 on port-update-3 (variant update2)
+     - ftx_port
+     - kit update round 2, GDS (sign-off figures)
+     - -53.8
+     - -380.1
+     - -21.8
+     - 0
+     - 0 (router)
+     -
+     - ``kit_update.rst``
+   * - cluster-update-1 on cluster-route-7
+     - ftx_cluster
+     - kit update, not finished at landing
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``kit_update.rst``
 
 Hold is at the fast corner from the clock tree on. The figures of clock-tree and
 global-route rows are the flow's own, with placement or global-route parasitics; the
 partition's final figures come from parasitics extracted from its routed layout. The ECO
-rows give the flow's own final report, with the flow's constraints; sign-off's figures
-for them are in the records.
+rows give the flow's own final report, with the flow's constraints, except where the
+row says sign-off figures; sign-off's figures for all of them are in the records.
 
 Time and memory of a full build
 -------------------------------
@@ -300,8 +360,16 @@ port-eco-3, 8 threads): 30 to 45 minutes a round, of which the detailed router 1
 top's without DRC, mutants and coverage 48 minutes beside it (-j 6), and the top's DRC
 check alone 1 h 57 min (-j 6).
 
+In the sixth pass the top's ECO (cluster-eco-3, 6 threads) took 1 h 55 min, of which
+the router 1 h 33 min (9.6 GB), and its sign-off without DRC, mutants and coverage 46
+minutes (-j 4). The kit update's partition rounds took 59 and 72 minutes on 8 threads
+(router 42 and 48 minutes, 16.7 GB), its synthesis with the updated kit 3 minutes, and
+each sign-off of the update 18 to 24 minutes (-j 8); all ran side by side with the top's
+runs.
+
 From an empty folder to both sign-off runs took about 5 hours of wall time, most of it
 in the two detailed routes, which ran at once. Run one after the other, as ``make
 signoff`` does, the stages above add up to about 6 h 30 min (sign-off included), the
-partition's three ECO rounds add about 2 hours, and the peak is the partition's router,
-about 17 GB.
+partition's three ECO rounds add about 2 hours, the top's ECO and the partition's two
+update rounds about 4 hours more, and the peak is the partition's router, about 17 GB.
+The top's update, which has not finished a run, comes on top of that.

@@ -802,3 +802,31 @@ cluster-eco-3 routed clean: 12,100, 1,379, 657, 23 and 0 violations in five pass
 (1 h 33 min, 9.6 GB). Whether the pin access step or the extra net changed the router's
 course is not known; the stop is not understood, and the same stop came in the
 partition's kit update (``kit_update.rst``).
+
+Sign-off of cluster-eco-3 (``signoff run -j 4 signoff/ftx_cluster.toml -D variant=eco``,
+without DRC, mutants and coverage, 46 minutes beside the kit update's runs)::
+
+   FAIL  slack        setup/func/SS -95.8 ps, u_east0.ack_seq[6] to u_port0/ack_seq[6], 274 endpoints;
+                      hold/func/FF -18.4 ps, phy_p2_credit to u_port2/phy_credit, 9 endpoints; hold/func/SS -0.9 ps
+   FAIL  clocks       slew/func/TT 82.6 ps at u_cfg_link.phase[3] CLK, 22 pins over (port skew passes at every corner)
+   FAIL  electrical   slew/func/SS 20 pins over, _2493_/A at 549.5 ps; capacitance wire25205/Y 24.5 fF (at most 23.04)
+   SIGNOFF FAIL ftx_cluster (not signed off): 23 passed; failed: slack, clocks, electrical
+
+=====================================  ===================  ===================
+Item                                   cluster-route-7      cluster-eco-3
+=====================================  ===================  ===================
+setup, slow corner                     -58.4 ps, 266 ends   -95.8 ps, 274 ends
+hold, fast corner                      -16.2 ps, 169 ends   -18.4 ps, 9 ends
+hold, typical / slow corner            -5.4 / -4.6 ps       pass / -0.9 ps
+port register skew at SS               49.0 ps              pass
+clock slew at TT                       133.6 ps, 18 pins    82.6 ps, 22 pins
+data slew, slow corner                 374.2 ps, 59 pins    549.5 ps, 20 pins
+=====================================  ===================  ===================
+
+The one BUFx4 ahead of ``clkbuf_east_south`` brought the south east registers to the
+mean, and the delay cells left only the PHY credit inputs short of hold at FF. The worst
+setup path is new: slew repair buffered the ACK/NAK wire from ``u_east0`` to port 0 with
+a delay cell (``wire25193``, HB1xp67, 170 ps and 369 ps of slew at SS), since the delay
+cells are not on the ECO's dont-use list. With them kept from slew repair the ECO should
+run again; the crossings' slew and the PHY credit window stay. The top's run of record
+stays cluster-route-7.

@@ -100,3 +100,95 @@ port repeater to the port registers' leaves at the north edge, which came 45 to 
 after the mean of all registers at FF in sta. ``make port-update-synth`` synthesizes the
 frozen RTL with the updated kit (3 minutes, no xp33 cell), and the update's
 configuration compares with that netlist.
+
+port-update2: the update's second round (variant ``update2``)
+-------------------------------------------------------------
+
+On the first round's extracted layout (``make port-update2``), with one edit ahead of the
+repairs (``eco/kit_update/port_clock.tcl``): a BUFx4 ahead of every clock branch that
+leads to the other registers and the SRAMs (``clkbuf_1_0_0``, ``clkbuf_3_4__f`` to
+``clkbuf_3_7__f`` and the four SRAM clock buffers), so that the mean arrival moves later
+while the port registers' leaves stay. The flow's figures::
+
+   eco: routed run
+   slow        -39.9     -452.7       42        0.2        0.0        0
+   fast         51.3        0.0        0       -6.8      -29.6       12
+   eco: after port_clock.tcl
+   slow        -47.3    -1722.2      131        0.2        0.0        0
+   fast         54.9        0.0        0      -13.3     -121.3       16
+
+Slew repair (31 resized, 61 buffers), setup repair to 10 ps (115 resized), 173 hold
+buffers; 366 cells legalized, 5,522 nets routed again (673 changed, the rest on the same
+instances). The router ended clean after seven passes (11,369 to 0; 48 minutes,
+16.6 GB). ``make eco-update-port``::
+
+   pass  0 banned instances
+   pass  4 macros, 0 moved, removed or changed
+   pass  die area ( 0 0 ) ( 80352 245700 )
+   pass  7497 resized cells, 0 of another function
+   pass  622 added cells, 0 not a buffer or inverter
+   pass  0 removed cells
+
+Sign-off of ``update2`` (``signoff run -j 8 signoff/ftx_port_update.toml --record``,
+24 minutes)::
+
+   FAIL  slack        setup/func/SS -53.8 ps (u_arbiter.rd_beat[0] to u_stamp.term_value[9], 22 endpoints);
+                      output_setup/func/SS -12.9 ps (u_stamp.phy_data[148], 162 of 295 outputs);
+                      hold/func/FF -21.8 ps (u_tracker.g_entry[38].entry[8] to u_tracker.queue_head[8], 10);
+                      hold/func/TT -10.5 ps (phy_credit to phy_credit_q)
+   FAIL  frozen       logic: 13378 changes
+   PASS  clocks       port_skew 36.2 ps at SS, TT and FF (at most 45.45)
+   PASS  electrical, equiv, rtl, size, gatesim, routing, drc, lvs, ir (0.32%), power (40.7 mW)
+   SIGNOFF FAIL ftx_port_update (not signed off): 26 passed; failed: frozen, slack
+
+=====================================  ==============  ==============  ==============
+Item                                   port-eco-3      update          update2
+=====================================  ==============  ==============  ==============
+kit                                    installed       updated         updated
+setup, SS                              +7.2 ps         -39.9 ps        -53.8 ps
+PHY output setup, SS                   pass            pass            -12.9 ps
+hold, FF / TT                          +3.3 / +13.6    -10.4 / -4.4    -21.8 / -10.5
+port register skew, SS / TT / FF       27.2/36.8/45.3  37.1/46.7/54.3  36.2/36.1/36.3
+data slew                              pass            31 pins over    pass
+xp33 instances                         7,321           0               0
+cells resized / added / removed        \-              7,406/379/0     7,497/622/0
+nets routed again (sign-off figure)    \-              23,239          23,626
+IR drop                                0.31%           0.32%           0.32%
+=====================================  ==============  ==============  ==============
+
+The clock edit did what it was for: the port registers sit within 36.3 ps of the mean at
+every corner. It costs the PHY outputs, whose registers hang on the delayed branches,
+12.9 ps at SS, and the round's setup repair, which timed the first round's wires while
+5,522 nets were routed again, left the arbiter-to-stamp paths 53.8 ps short. A third
+round on ``update2``'s own parasitics, with the setup repair on the PHY output registers
+and the arbiter paths and hold cells at the ten tracker endpoints, is the next step; it
+was not run for lack of time.
+
+Sign-off's ``frozen`` logic comparison counts every swapped cell as removed, since it
+reads the start database with the updated kit's Liberty, which has no xp33 cell. The
+row in ``signoff/pending`` says so (``tool:``), and ``make eco-update-port`` stands in:
+each resized cell keeps its function, each added cell is a buffer, delay cell or
+inverter, and none is removed. That check failed on its bad inputs
+(``tests/cases/eco_update_*.def``: a moved SRAM, an xp33 cell left, a NAND2 turned into
+a NOR2) and, before the regular expression took drives such as ``x1p5``, on the real
+database, where it named 12 resizes wrongly.
+
+cluster-update-1 (not finished)
+-------------------------------
+
+``make cluster-update`` on cluster-route-7 against the first round's partition views
+(6 threads, run at low priority beside the partition's runs). The flow's figures on the
+derived parasitics, before and after the swaps::
+
+   eco: routed run
+   slow       -138.0    -1647.8      100      -28.3    -1600.3      248
+   fast        106.2        0.0        0      -76.5    -6086.7      870
+   swap_banned: 5248 cells swapped, 2549 of them wider
+
+Slew repair (24 resized, 95 buffers), setup repair (131 resized), 1,157 hold buffers;
+4,131 cells legalized, no pin without access, 23,415 nets routed again. The router's
+first pass ended with 13,188 violations after 50 minutes; the run was stopped in its
+second pass at landing, so the top has no update database and no update sign-off.
+
+The partition layout picture was not drawn again: at its scale the swapped cells do not
+show, and the SRAMs, pins and straps are those of port-eco-3.

@@ -11,13 +11,21 @@ fabric retiming slices, the ACK/NAK and DLP registers, and the APB register bloc
 The partition is signed off: `signoff run` of `ftx_port` gives SIGNOFF PASS (27 checks,
 routing, DRC, LVS, IR drop, timing at every corner and mode, coverage and mutants among
 them) on port-eco-3, the third ECO round on its routed run port-route-4. The top is not
-signed off. Its last run is still cluster-route-7, routed on the partition's abstract,
-which the ECO rounds left unchanged; with port-eco-3's timing views and GDS its run
-(without DRC, mutants and coverage, which CI runs on the frozen RTL) fails setup on the
-DLP and fabric inputs, hold on the PHY credit and fabric inputs, the slew of the M7
-crossings and of some clock leaves, and the port register skew at the slow corner. Its
-DRC check, run alone on cluster-route-7, passes on the windows that sign-off draws. What
-fails is listed with its figure in `signoff/pending` (details under Open items).
+signed off. Its run of record is still cluster-route-7 (variant `base`); with
+port-eco-3's timing views and GDS its run (without DRC, mutants and coverage, which CI
+runs on the frozen RTL) fails setup on the DLP and fabric inputs, hold on the PHY credit
+and fabric inputs, the slew of the M7 crossings and of some clock leaves, and the port
+register skew at the slow corner. The top's own ECO (cluster-eco-3, variant `eco`) now
+routes clean and mends the skew and the hold at TT, but its setup is worse, so it is not
+the run of record (`runs/cluster_route.rst`). What fails is listed with its figure in
+`signoff/pending` (details under Open items).
+
+The late kit update (xp33 cells banned, 15% more wire capacitance on M1 to M7) is taken
+as an ECO on the signed partition: its second round (port-update2, variant `update2`)
+has no xp33 cell, keeps the pins, outline and SRAMs, and passes 26 of the update
+configuration's checks, but misses setup by 53.8 ps and PHY output setup by 12.9 ps at
+SS and hold by 21.8 ps at FF, so the update is not signed off. The top's update had not
+finished routing at landing (`runs/kit_update.rst`).
 
 ![ftx_cluster routed](runs/images/ftx_cluster_route.png)
 
@@ -48,6 +56,7 @@ routed partition, with its four SRAMs in two stacks, is in
 | coverage | 90% of lines and branches | pass at both levels (sign-off `coverage`) | port-route-4 sign-off, CI function run of the top |
 | no unknown control output after reset | four-state run | none unknown | `make xcheck` |
 | sign-off | SIGNOFF PASS at both levels | ftx_port: SIGNOFF PASS, 27 checks (routing, DRC on the drawn windows, LVS, IR drop 0.31%, slack and clocks at every corner and mode, equiv, gatesim, crossings, coverage, mutants among them). ftx_cluster (DRC, mutants and coverage left out): 22 checks pass (LVS, routing, gatesim, equiv, crossings, abstract, bench and goals, IR drop); slack, clocks (port register skew at SS, clock slew at TT) and electrical (slew of the M7 crossings) are open, rows in `signoff/pending`; `levels` failed in that run, which started while the partition's ran, and passes alone; DRC, run alone on cluster-route-7, passes on the drawn windows | port-eco-3 (`signoff run --record`), cluster-route-7 (`runs/cluster_route.rst`) |
+| late kit update | no xp33 instance at any level, every target met, netlists equivalent to the frozen RTL, outlines, pins and macros unchanged | ftx_port (port-update2): no xp33 instance, SRAMs, die and pins as signed off (`make eco-update-port`, sign-off `frozen` pins, pin order, outline), equivalent to the frozen RTL resynthesized with the updated kit (`equiv`) and to the RTL (`rtl`); setup -53.8 ps and PHY output setup -12.9 ps at SS, hold -21.8 ps at FF and -10.5 ps at TT, so not met; 7,497 cells resized, 622 added, 0 removed. ftx_cluster: ECO not finished | port-update2 (`signoff run signoff/ftx_port_update.toml`) |
 
 The runs and their records are in `runs/` (table in `runs/README.rst`). What is not met
 yet stands in `signoff/pending`, a row each with its figure.
@@ -79,7 +88,11 @@ Other targets:
 | `make port-place`, `port-cts`, `port-route`, `port-final`, `port-views` | the partition stage by stage, and its LEF and one Liberty view per corner |
 | `make cluster-place`, `cluster-cts`, `cluster-grt`, `cluster-drt`, `cluster-final` | the top stage by stage, on its copy of the partition views (`make cluster-views`; `PORT_VIEW_STAGE=4_cts` with its own `PORT_VIEWS` writes interim views from the partition's tree) |
 | `make port-eco`, `port-eco2`, `port-eco3` | the partition's three ECO rounds on its routed database (variants `eco`, `eco2`, `eco3`; edits in `flow/ftx_port/eco_*.tcl`), each a reroute of the changed nets, fill, final report and GDS; `eco3` is the signed-off partition (`PORT_VARIANT`) |
-| `make cluster-eco` | the top's ECO on its routed database (variant `eco`; stopped in the router so far, `CLUSTER_VARIANT` stays `base`) |
+| `make cluster-eco` | the top's ECO on its routed database (variant `eco`; routed in cluster-eco-3, not the run of record, so `CLUSTER_VARIANT` stays `base`) |
+| `make kit-update` | the late kit update derived from the installed kit (`eco/kit_update/derive_kit.py`) into `build/kit_update` |
+| `make port-update`, `port-update2`, `port-update-synth`, `port-update-views` | the partition's kit-update ECO in two rounds on port-eco-3 (variants `update`, `update2`), the frozen RTL synthesized with the updated kit, and the updated views for the top |
+| `make cluster-update`, `cluster-update-synth` | the top's kit-update ECO on its routed run, and its RTL synthesized with the updated kit |
+| `make eco-update-port`, `eco-update-cluster`, `eco-update-bad` | the update's own check (no xp33 cell, macros and die in place, resized cells of the same function, added cells only buffers) and its bad inputs |
 | `make port-check`, `make cluster-check` | floorplan and placement checks of each level |
 | `make checks` | scan shift through every chain of both levels, and the four-state run (`checks/README.rst`) |
 | `make flat-timing`, `make targets` | flat timing across the hierarchy in sta, and the targets that signoff does not measure |
@@ -116,17 +129,26 @@ Each failing sign-off item has its row in `signoff/pending`. Beyond those:
   a wider wire breaks the kit's rule that a via be as wide as its wire.
 - The south east registers' clock crosses the row the same way: 49 ps ahead of the mean
   at the slow corner once extracted, and the DLP inputs into them miss setup by up to
-  58 ps. One BUFx4 ahead of their buffer would move them about 24 ps later at SS and
-  14 ps at FF (estimate in sta; part of the top's ECO, which did not route).
+  58 ps. One BUFx4 ahead of their buffer moves them later (estimate in sta: 24 ps at SS,
+  14 ps at FF); in cluster-eco-3 the port register skew then passes at every corner.
 - Hold at the top's inputs at FF: the PHY credit inputs into five partitions'
   `phy_credit` pins (-16.2 ps; their setup at SS, 5 to 20 ps, is too short for a delay
   cell), 97 fabric inputs into the slices' pin registers and 62 paths inside slice 4.
 - Clock slew at TT, 133.6 ps on 18 pins: four leaves of the ungated register tree run
-  106 to 168 um along the north channel.
+  106 to 168 um along the north channel (82.6 ps on 22 pins in cluster-eco-3).
 - The top's ECO (`make cluster-eco`: the south east delay, two clock pins to nearer
-  leaves, wider leaf buffers, 858 delay cells, slew and setup repair) stopped twice in
-  the router's first pass on DRT-1231, a scan-enable pin without an access point, not
-  yet traced (`runs/cluster_route.rst`).
+  leaves, wider leaf buffers, 858 delay cells, slew and setup repair) routed in its third
+  attempt (cluster-eco-3). Its sign-off (without DRC, mutants and coverage) passes the
+  port register skew and hold at TT, and clock slew at TT falls from 133.6 to 82.6 ps,
+  but setup at SS reads -95.8 ps (274 endpoints): slew repair put a delay cell (HB1xp67,
+  `wire25193`) on the ACK/NAK trunk to port 0 as a repeater, and that net now has 549 ps
+  of slew. The delay cells must be kept from slew repair before the next attempt.
+- The detailed router stops on DRT-1231 (a register pin without an access point) in
+  ECOs that route thousands of nets again (cluster-eco-1, cluster-eco-2, port-update-2).
+  Routing every net of the touched instances again, with the named pin's net, got past
+  it each time; its cause is not known (`runs/kit_update.rst`).
+- Extraction inside an ECO session rewrites the routed wires (port-update-1), so each
+  ECO extracts in a session of its own.
 - The top's tree reaches the registers at about 915 ps at the slow corner, against the
   160 ps of top insertion that the OCV share of the budget assumed.
 - Flat timing across the hierarchy (`make flat-timing`, port-eco-3 and cluster-route-7):
@@ -149,4 +171,15 @@ Each failing sign-off item has its row in `signoff/pending`. Beyond those:
   cluster 295,594 against about 190,000).
 - `make signoff` has not been run from a clean checkout in one piece; its stages were run
   one by one, the top on its own in the fourth pass (times in `runs/README.rst`).
-- The late kit update (ECO) has not been started.
+- The late kit update is not signed off. The partition's second round (port-update2)
+  passes 26 of the update configuration's checks, among them the port register skew,
+  slew, equivalence, LVS and DRC; it misses setup at SS by 53.8 ps (`u_arbiter.rd_beat`
+  to `u_stamp.term_value`, 22 endpoints), PHY output setup at SS by 12.9 ps (162 of 295
+  outputs, behind the clock buffer that round added on the other registers' branches),
+  and hold by 21.8 ps at FF and 10.5 ps at TT. Sign-off's `frozen` logic comparison reads
+  the start's xp33 cells with the updated kit's Liberty, which lacks them, and counts
+  13,378 changes; `checks/eco_update.py` stands in (every resized cell keeps its
+  function, every added cell is a buffer or inverter) with `equiv` and `rtl`.
+- The top's kit update (`make cluster-update`, on cluster-route-7: 5,248 xp33 cells, 2,549
+  of them wider) had not finished routing at landing and has no sign-off; it ran against
+  the partition's first-round views.
