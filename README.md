@@ -73,12 +73,13 @@ The test command, which CI runs, is
     make ci
 
 It runs the reference model's self-test, signoff's lock, design, bench, coverage and
-mutant checks at both levels, the four-state run and its bad input, and beside them the
+mutant checks at both levels, the four-state run and the kit update check with their bad
+inputs, and beside them the
 partition's flow through placement with the floorplan and placement checks, a scan shift
 through its four chains (and its bad input), and signoff's early run of each level (the
 partition on its placed database, the top on its synthesized netlist), and the SRAM
 chip-enable check's bad input. A clean checkout took 40 minutes on 15 cores (at 1c7663b, the
-machine otherwise idle).
+machine otherwise idle), and 36 minutes at efdafb0 beside a sign-off and a routing run.
 
 Other targets:
 
