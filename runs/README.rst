@@ -302,12 +302,12 @@ what followed.
      - ``kit_update.rst``
    * - cluster-update-1 on cluster-route-7
      - ftx_cluster
-     - kit update, not finished at landing
+     - kit update, GDS (not signed off)
      -
      -
      -
      -
-     -
+     - 0 (router)
      -
      - ``kit_update.rst``
 
@@ -372,4 +372,4 @@ in the two detailed routes, which ran at once. Run one after the other, as ``mak
 signoff`` does, the stages above add up to about 6 h 30 min (sign-off included), the
 partition's three ECO rounds add about 2 hours, the top's ECO and the partition's two
 update rounds about 4 hours more, and the peak is the partition's router, about 17 GB.
-The top's update, which has not finished a run, comes on top of that.
+The top's update (2 h 28 min beside the partition's runs) comes on top of that.

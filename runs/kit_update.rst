@@ -173,12 +173,12 @@ inverter, and none is removed. That check failed on its bad inputs
 a NOR2) and, before the regular expression took drives such as ``x1p5``, on the real
 database, where it named 12 resizes wrongly.
 
-cluster-update-1 (not finished)
--------------------------------
+cluster-update-1 (variant ``update``)
+-------------------------------------
 
 ``make cluster-update`` on cluster-route-7 against the first round's partition views
-(6 threads, run at low priority beside the partition's runs). The flow's figures on the
-derived parasitics, before and after the swaps::
+(6 threads, at low priority beside the partition's runs for most of it). The flow's
+figures on the derived parasitics, before and after the swaps::
 
    eco: routed run
    slow       -138.0    -1647.8      100      -28.3    -1600.3      248
@@ -186,9 +186,26 @@ derived parasitics, before and after the swaps::
    swap_banned: 5248 cells swapped, 2549 of them wider
 
 Slew repair (24 resized, 95 buffers), setup repair (131 resized), 1,157 hold buffers;
-4,131 cells legalized, no pin without access, 23,415 nets routed again. The router's
-first pass ended with 13,188 violations after 50 minutes; the run was stopped in its
-second pass at landing, so the top has no update database and no update sign-off.
+4,131 cells legalized, no pin without access, 23,415 nets routed again. The router ended
+clean after seven passes (13,188, 1,622, 892, 18, 2, 2 and 0 violations; 1 h 55 min,
+10.3 GB), and the round took 2 h 28 min to the merged GDS. ``make eco-update-cluster``::
+
+   pass  0 banned instances
+   FAIL  8 macros, 8 moved, removed or changed: u_port0 u_port1 u_port2 u_port3 u_port4 u_port5 u_port6 u_port7
+   pass  die area ( 0 0 ) ( 681102 268380 )
+   pass  5373 resized cells, 0 of another function
+   pass  1253 added cells, 0 not a buffer or inverter
+   pass  0 removed cells
+
+The partitions stand where they stood, with the same orientation, but they and 1,263
+tap cells are PLACED in the ECO's DEF where cluster-route-7 has them FIXED. ``eco.tcl``
+locks the unchanged cells around legalization and afterwards sets every LOCKED instance
+back to PLACED, including those that were locked before it ran. The same happened in
+every earlier ECO: port-eco-1 left the partition's four SRAMs and 2,521 tap cells
+PLACED, so the signed partition carries them so (same places; sign-off's checks pass),
+and cluster-eco-3 did it to the top. The fix is to restore only the instances the ECO
+locked; it was found at landing and is not made yet. The top's update has no sign-off
+and must run again with the second round's views.
 
 The partition layout picture was not drawn again: at its scale the swapped cells do not
 show, and the SRAMs, pins and straps are those of port-eco-3.

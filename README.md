@@ -24,8 +24,9 @@ The late kit update (xp33 cells banned, 15% more wire capacitance on M1 to M7) i
 as an ECO on the signed partition: its second round (port-update2, variant `update2`)
 has no xp33 cell, keeps the pins, outline and SRAMs, and passes 26 of the update
 configuration's checks, but misses setup by 53.8 ps and PHY output setup by 12.9 ps at
-SS and hold by 21.8 ps at FF, so the update is not signed off. The top's update had not
-finished routing at landing (`runs/kit_update.rst`).
+SS and hold by 21.8 ps at FF, so the update is not signed off. The top's update
+(cluster-update-1) routes clean with no xp33 cell but has no sign-off yet
+(`runs/kit_update.rst`).
 
 ![ftx_cluster routed](runs/images/ftx_cluster_route.png)
 
@@ -56,7 +57,7 @@ routed partition, with its four SRAMs in two stacks, is in
 | coverage | 90% of lines and branches | pass at both levels (sign-off `coverage`) | port-route-4 sign-off, CI function run of the top |
 | no unknown control output after reset | four-state run | none unknown | `make xcheck` |
 | sign-off | SIGNOFF PASS at both levels | ftx_port: SIGNOFF PASS, 27 checks (routing, DRC on the drawn windows, LVS, IR drop 0.31%, slack and clocks at every corner and mode, equiv, gatesim, crossings, coverage, mutants among them). ftx_cluster (DRC, mutants and coverage left out): 22 checks pass (LVS, routing, gatesim, equiv, crossings, abstract, bench and goals, IR drop); slack, clocks (port register skew at SS, clock slew at TT) and electrical (slew of the M7 crossings) are open, rows in `signoff/pending`; `levels` failed in that run, which started while the partition's ran, and passes alone; DRC, run alone on cluster-route-7, passes on the drawn windows | port-eco-3 (`signoff run --record`), cluster-route-7 (`runs/cluster_route.rst`) |
-| late kit update | no xp33 instance at any level, every target met, netlists equivalent to the frozen RTL, outlines, pins and macros unchanged | ftx_port (port-update2): no xp33 instance, SRAMs, die and pins as signed off (`make eco-update-port`, sign-off `frozen` pins, pin order, outline), equivalent to the frozen RTL resynthesized with the updated kit (`equiv`) and to the RTL (`rtl`); setup -53.8 ps and PHY output setup -12.9 ps at SS, hold -21.8 ps at FF and -10.5 ps at TT, so not met; 7,497 cells resized, 622 added, 0 removed. ftx_cluster: ECO not finished | port-update2 (`signoff run signoff/ftx_port_update.toml`) |
+| late kit update | no xp33 instance at any level, every target met, netlists equivalent to the frozen RTL, outlines, pins and macros unchanged | ftx_port (port-update2): no xp33 instance, SRAMs, die and pins as signed off (`make eco-update-port`, sign-off `frozen` pins, pin order, outline), equivalent to the frozen RTL resynthesized with the updated kit (`equiv`) and to the RTL (`rtl`); setup -53.8 ps and PHY output setup -12.9 ps at SS, hold -21.8 ps at FF and -10.5 ps at TT, so not met; 7,497 cells resized, 622 added, 0 removed. ftx_cluster (cluster-update-1): no xp33 instance, 5,373 cells resized and 1,253 added, routed clean; not signed off, and the partitions lost their FIXED status (see Open items) | port-update2 (`signoff run signoff/ftx_port_update.toml`) |
 
 The runs and their records are in `runs/` (table in `runs/README.rst`). What is not met
 yet stands in `signoff/pending`, a row each with its figure.
@@ -182,5 +183,10 @@ Each failing sign-off item has its row in `signoff/pending`. Beyond those:
   13,378 changes; `checks/eco_update.py` stands in (every resized cell keeps its
   function, every added cell is a buffer or inverter) with `equiv` and `rtl`.
 - The top's kit update (`make cluster-update`, on cluster-route-7: 5,248 xp33 cells, 2,549
-  of them wider) had not finished routing at landing and has no sign-off; it ran against
-  the partition's first-round views.
+  of them wider, 1,157 delay cells) routed clean against the partition's first-round
+  views; it has no sign-off and must run again with the second round's views.
+- `eco.tcl` sets every LOCKED instance back to PLACED after legalization, including those
+  locked before it ran: since port-eco-1 the signed partition's four SRAMs and 2,521 tap
+  cells are PLACED (same places), and the top's ECO and update left the eight partitions
+  and 1,263 tap cells PLACED. `make eco-update-cluster` fails on it. Only the instances
+  the ECO locked should go back.
