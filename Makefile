@@ -187,6 +187,7 @@ signoff-build:
 	$(MAKE) port-update2
 	$(MAKE) port-update3
 	$(MAKE) port-update4
+	$(MAKE) port-update5
 	$(MAKE) port-update-synth
 	$(MAKE) port-update-views
 	$(MAKE) cluster-update-synth

@@ -86,7 +86,7 @@ port-update-synth: kit-update
 
 # Partition views from the update's last round, for the top (the LEF is the signed
 # one's: pins and outline are kept)
-PORT_UPDATE_VARIANT ?= update4
+PORT_UPDATE_VARIANT ?= update5
 PORT_UPDATE_VIEWS = $(PORT_WORK)/views_update
 CLUSTER_UPDATE_VIEWS = $(PROJECT)/build/ftx_cluster_views_update
 port-update-views:
@@ -96,7 +96,10 @@ port-update-views:
 # Top: the same swaps and repairs on the top's routed database, against the updated
 # partition views. As in the top's own ECO, pins left without access move their new
 # neighbours away, and every net of an instance on a changed net is routed again.
-CLUSTER_UPDATE_BASE ?= base
+# It starts from the top's own ECO (clock leaves, the south east registers' delay),
+# and a cell swapped to another threshold voltage keeps its wires and place (only
+# routing and cut layer shapes are compared: the kit's flavours differ in implant).
+CLUSTER_UPDATE_BASE ?= eco
 CLUSTER_UPDATE_ORFS = OMP_NUM_THREADS=$(CLUSTER_THREADS) $(MAKE) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT)/flow/ftx_cluster/config.mk WORK_HOME=$(CLUSTER_WORK) NUM_CORES=$(CLUSTER_THREADS) \
   PORT_VIEWS=$(CLUSTER_UPDATE_VIEWS) KIT_UPDATE=$(KIT_UPDATE_DIR)
@@ -111,7 +114,7 @@ cluster-update: kit-update
 	  ECO_GRT_TCL=$(PROJECT)/flow/ftx_cluster/global_route.tcl \
 	  ECO_PRE_TCL=$(PROJECT)/eco/kit_update/swap_banned.tcl ECO_REPAIRS='design setup hold' \
 	  ECO_SETUP_SLACK_MARGIN=$(CLUSTER_ECO_SETUP_SLACK_MARGIN) \
-	  ECO_SPEF=$(CLUSTER_UPDATE_SPEF) ECO_FOOTPRINT=geometry ECO_PADDING=0 ECO_REROUTE_INSTANCES=1 ECO_PIN_ACCESS=1 \
+	  ECO_SPEF=$(CLUSTER_UPDATE_SPEF) ECO_FOOTPRINT=routing ECO_PADDING=0 ECO_REROUTE_INSTANCES=1 ECO_PIN_ACCESS=1 \
 	  ECO_REPEATER_DONT_USE='HB*'
 	$(CLUSTER_UPDATE_ORFS) FLOW_VARIANT=update do-finish do-gds
 	$(CLUSTER_UPDATE_ORFS) FLOW_VARIANT=update run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl RUN_LOG_NAME_STEM=net_names
