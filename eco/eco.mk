@@ -3,7 +3,7 @@
 KIT_UPDATE_DIR = $(PROJECT)/build/kit_update
 KIT_UPDATE_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
-.PHONY: kit-update port-update port-update2 port-update3 port-update4 port-update5 port-update-synth port-update-views cluster-update cluster-update-synth
+.PHONY: kit-update port-update port-update2 port-update3 port-update4 port-update5 port-update6 port-update-synth port-update-views cluster-update cluster-update-synth
 
 # The derived kit: Liberty without xp33 cells, rules and layer RC at 1.15 times the
 # capacitance on M1 to M7
@@ -22,7 +22,8 @@ $(KIT_UPDATE_DIR)/manifest.json: eco/kit_update/derive_kit.py
 # $(1) variant, $(2) the variant it starts from, $(3) edits ahead of the repairs, $(4)
 # setup margin in ps, $(5) cells barred from slew and setup repair, $(6) the repairs
 # (design setup hold if empty), $(7) further settings of the ECO session, $(8) the ECO's
-# footprint rule (geometry if empty)
+# footprint rule (geometry if empty), $(9) the file of pins whose nets are routed again
+# (reroute_pins_port.txt if empty, none if 'none')
 define port_update_round
 	$(PORT_ORFS) KIT_UPDATE=$(KIT_UPDATE_DIR) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(PROJECT)/eco/kit_update/extract.tcl \
 	  RUN_LOG_NAME_STEM=extract ECO_BASE=$(PORT_WORK)/results/asap7/ftx_port/$(2) \
@@ -34,7 +35,7 @@ define port_update_round
 	  ECO_GRT_TCL=$(PROJECT)/flow/ftx_port/global_route.tcl \
 	  ECO_PRE_TCL=$(3) ECO_REPAIRS='$(if $(6),$(6),design setup hold)' ECO_SETUP_SLACK_MARGIN=$(4) $(7) \
 	  ECO_SPEF=$(PORT_WORK)/results/asap7/ftx_port/$(1)/eco_start.spef ECO_FOOTPRINT=$(if $(8),$(8),geometry) ECO_PADDING=0 \
-	  ECO_PIN_ACCESS=1 ECO_REROUTE_INSTANCES=1 ECO_REROUTE_PINS=$(PROJECT)/eco/kit_update/reroute_pins_port.txt \
+	  ECO_PIN_ACCESS=1 ECO_REROUTE_INSTANCES=1 ECO_REROUTE_PINS=$(if $(filter none,$(9)),,$(if $(9),$(9),$(PROJECT)/eco/kit_update/reroute_pins_port.txt)) \
 	  ECO_REPEATER_DONT_USE='$(5)'
 	$(PORT_ORFS) KIT_UPDATE=$(KIT_UPDATE_DIR) FLOW_VARIANT=$(1) do-finish do-gds
 	$(PORT_ORFS) KIT_UPDATE=$(KIT_UPDATE_DIR) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl \
@@ -78,6 +79,14 @@ port-update4: kit-update
 # SS on 12 outputs (-7.0 ps). Delay cells only (port_hold.tcl), no repair.
 port-update5: kit-update
 	$(call port_update_round,update5,update4,$(PROJECT)/eco/kit_update/port_hold.tcl,10,HB*,none,,routing)
+
+# Sixth round, on the fifth round's extracted layout: update5's sign-off missed PHY output
+# setup at SS by 6.6 ps (13 outputs) and hold at FF by 2.0 ps (phy_credit_q), and clock
+# slew at TT at phy_credit_q. Threshold-voltage swaps only (port_vt.tcl), no repair: no
+# wire changes, so no net is routed again (the net of reroute_pins_port.txt included,
+# named by a stop when 22,394 nets were routed again) and detailed routing is skipped.
+port-update6: kit-update
+	$(call port_update_round,update6,update5,$(PROJECT)/eco/kit_update/port_vt.tcl,10,HB*,none,,routing,none)
 
 # The frozen RTL synthesized with the updated kit, for the equivalence check: the frozen
 # synthesis netlist holds xp33 cells, which the updated kit's Liberty lacks.

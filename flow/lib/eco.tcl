@@ -30,7 +30,8 @@
 #   3. slew repair, setup repair, hold repair, with the flow's margins
 #   4. new and resized cells legalized with every other cell locked
 #   5. wires taken off the nets whose pins changed or moved and off the nets of the routed
-#      run's last violations; those nets are routed again
+#      run's last violations; those nets are routed again (no detailed routing when no
+#      net lost its wires)
 #   6. fillers back, supplies joined
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -192,6 +193,40 @@ if {[info exists ::env(ECO_PRE_TCL)] && $::env(ECO_PRE_TCL) ne ""} {
   eco_figures "after [file tail $::env(ECO_PRE_TCL)]"
 }
 
+# Instances locked before the ECO (DEF FIXED: the floorplan's macros, tap cells and
+# placed port registers) stay locked; so do macros and tap cells whatever their status,
+# since ECOs run before this rule left them PLACED (port-eco-1 to -3, cluster-eco-3).
+# The repairs may not resize them either: a locked cell is not legalized, and in the
+# first attempt of cluster-update-3 setup repair widened three of the top's placed port
+# registers (u_east5, to SDFHx2) over their neighbours (DPL-0005 overlaps).
+set ::eco_held [dict create]
+foreach inst [$block getInsts] {
+  set status [$inst getPlacementStatus]
+  set type [[$inst getMaster] getType]
+  if {$status in {LOCKED FIRM COVER} || ($status eq "PLACED" && ([string match BLOCK* $type] || $type eq "CORE_WELLTAP"))} {
+    dict set ::eco_held [$inst getName] $status
+    if {$status eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+puts "eco: [dict size $::eco_held] instances held locked"
+proc eco_unlock {block} {
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![dict exists $::eco_held [$inst getName]]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+set held_masters [dict create]
+dict for {name status} $::eco_held {
+  set inst [$block findInst $name]
+  if {[[$inst getMaster] getType] eq "CORE"} {
+    dict set held_masters $name [$inst getMaster]
+  }
+}
+
 # Repairs, on the extracted parasitics; the repairs estimate the nets they change
 # Each resized cell is a net to route again, so a round that only needs hold buffers
 # runs hold repair alone.
@@ -231,35 +266,28 @@ if {"hold" in $repairs} {
   repair_timing_helper -hold
 }
 
+# A held cell that a repair resized to another footprint gets its master back; a swap
+# that keeps the footprint (threshold voltage) stands.
+set restored 0
+dict for {name master} $held_masters {
+  set inst [$block findInst $name]
+  if {[cell_footprint [$inst getMaster]] ne [cell_footprint $master]} {
+    set cell [get_cells -quiet [string map {\[ \\\[ \] \\\]} $name]]
+    if {$cell eq ""} {
+      error "eco: held cell $name not found in the timer"
+    }
+    replace_cell $cell [lindex [get_lib_cells */[$master getName]] 0]
+    incr restored
+  }
+}
+puts "eco: $restored held cells resized by the repairs restored to their master"
+
 # Legalize only what the repairs added or resized
 # Cells that stand as they stood, with the same footprint, are locked; new, resized and
 # moved ones are legalized.
 # Each of them keeps a site free on either side: in cluster-eco-1 a delay cell abutting
 # a register left its scan-enable pin without an access point (DRT-1231), and the
 # router stopped in its first pass.
-# Instances locked before the ECO (DEF FIXED: the floorplan's macros, tap cells and
-# placed port registers) stay locked; so do macros and tap cells whatever their status,
-# since ECOs run before this rule left them PLACED (port-eco-1 to -3, cluster-eco-3).
-set ::eco_held [dict create]
-foreach inst [$block getInsts] {
-  set status [$inst getPlacementStatus]
-  set type [[$inst getMaster] getType]
-  if {$status in {LOCKED FIRM COVER} || ($status eq "PLACED" && ([string match BLOCK* $type] || $type eq "CORE_WELLTAP"))} {
-    dict set ::eco_held [$inst getName] $status
-    if {$status eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-}
-puts "eco: [dict size $::eco_held] instances held locked"
-proc eco_unlock {block} {
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![dict exists $::eco_held [$inst getName]]} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-}
-
 set locked 0
 set movable {}
 foreach inst [$block getInsts] {
@@ -430,7 +458,15 @@ append_env_var arguments dbProcessNode -db_process_node 1
 append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1 {*}$arguments
+if {$rerouted > 0} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1 {*}$arguments
+} else {
+  # No net lost its wires (threshold-voltage swaps under the routing footprint rule):
+  # every wire is the routed run's, and the router would only sweep the block again.
+  puts "eco: no net to route again, detailed routing skipped"
+  set file [open $::env(REPORTS_DIR)/5_route_drc.rpt w]
+  close $file
+}
 
 # Fillers and supplies
 filler_placement $::env(FILL_CELLS)
