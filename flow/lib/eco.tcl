@@ -272,11 +272,9 @@ set restored 0
 dict for {name master} $held_masters {
   set inst [$block findInst $name]
   if {[cell_footprint [$inst getMaster]] ne [cell_footprint $master]} {
-    set cell [get_cells -quiet [string map {\[ \\\[ \] \\\]} $name]]
-    if {$cell eq ""} {
-      error "eco: held cell $name not found in the timer"
+    if {![$inst swapMaster $master]} {
+      error "eco: held cell $name: master [$master getName] not restored"
     }
-    replace_cell $cell [lindex [get_lib_cells */[$master getName]] 0]
     incr restored
   }
 }
