@@ -317,7 +317,13 @@ if {[llength $movable]} {
 # every access point beside the new cells. The router's own pin access finds such pins in
 # five minutes at the top; the new or moved cells within a micron of them move away, with
 # four free sites on either side, and the check runs again.
-if {[info exists ::env(ECO_PIN_ACCESS)] && $::env(ECO_PIN_ACCESS) eq "1"} {
+# The router's pin access, followed by the incremental global route's end, takes the
+# wires off every net (on update5's database: 33,415 routed nets before, none after), so
+# each round that ran it routed the whole block again. With no new or moved cell no pin
+# can have lost its access, and the check is left out.
+if {[info exists ::env(ECO_PIN_ACCESS)] && $::env(ECO_PIN_ACCESS) eq "1" && [llength $movable] == 0} {
+  puts "eco: no new or moved cell, pin access not checked"
+} elseif {[info exists ::env(ECO_PIN_ACCESS)] && $::env(ECO_PIN_ACCESS) eq "1"} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set access_arguments {}
   append_env_var access_arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
@@ -449,6 +455,16 @@ dict for {name pins} $after {
 }
 puts "eco: $rerouted nets to route again, routing rule cleared on $rules_cleared routed nets"
 global_route -end_incremental
+set wired 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    incr wired
+  }
+}
+puts "eco: [llength [$block getNets]] nets, $wired of them with wires before detailed routing"
+if {$rerouted == 0 && $wired == 0} {
+  error "eco: no net to route again, but no net has wires"
+}
 
 # Detailed routing, with the flow's own arguments
 set arguments {}
