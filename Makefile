@@ -188,6 +188,7 @@ signoff-build:
 	$(MAKE) port-update3
 	$(MAKE) port-update4
 	$(MAKE) port-update5
+	$(MAKE) port-update6
 	$(MAKE) port-update-synth
 	$(MAKE) port-update-views
 	$(MAKE) cluster-update-synth

@@ -95,7 +95,7 @@ port-update-synth: kit-update
 
 # Partition views from the update's last round, for the top (the LEF is the signed
 # one's: pins and outline are kept)
-PORT_UPDATE_VARIANT ?= update5
+PORT_UPDATE_VARIANT ?= update6
 PORT_UPDATE_VIEWS = $(PORT_WORK)/views_update
 CLUSTER_UPDATE_VIEWS = $(PROJECT)/build/ftx_cluster_views_update
 port-update-views:
