@@ -82,11 +82,12 @@ port-update5: kit-update
 
 # Sixth round, on the fifth round's extracted layout: update5's sign-off missed PHY output
 # setup at SS by 6.6 ps (13 outputs) and hold at FF by 2.0 ps (phy_credit_q), and clock
-# slew at TT at phy_credit_q. Threshold-voltage swaps only (port_vt.tcl), no repair: no
-# wire changes, so no net is routed again (the net of reroute_pins_port.txt included,
-# named by a stop when 22,394 nets were routed again) and detailed routing is skipped.
+# slew at TT at phy_credit_q. Threshold-voltage swaps only (port_vt.tcl), made before the
+# incremental global route starts, no repair: no wire changes, so no net is routed again
+# (the net of reroute_pins_port.txt included, named by a stop when 22,394 nets were routed
+# again) and detailed routing is skipped.
 port-update6: kit-update
-	$(call port_update_round,update6,update5,$(PROJECT)/eco/kit_update/port_vt.tcl,10,HB*,none,,routing,none)
+	$(call port_update_round,update6,update5,$(PROJECT)/eco/kit_update/port_vt.tcl,10,HB*,none,ECO_PRE_BEFORE_GRT=1,routing,none)
 
 # The frozen RTL synthesized with the updated kit, for the equivalence check: the frozen
 # synthesis netlist holds xp33 cells, which the updated kit's Liberty lacks.

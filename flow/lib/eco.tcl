@@ -21,6 +21,8 @@
 #                 moved cells beside a pin left without an access point move away
 # ECO_REPEATER_DONT_USE  optional: library cell patterns (HB*) that slew and setup repair
 #                 may not use
+# ECO_PRE_BEFORE_GRT     optional, 1: ECO_PRE_TCL runs before the incremental global
+#                 route starts, so that the nets of cells it swaps keep their wires
 # The variant's RESULTS_DIR receives 5_route.odb and 5_route.sdc, from which the flow's
 # own fill, final report and GDS steps run again.
 #
@@ -178,6 +180,24 @@ foreach inst [$block getInsts] {
 # cells that the level's own edits move, legalized with the repairs' new cells
 set ::eco_movable {}
 
+# Nets routed at the start
+set wired_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    dict set wired_before [$net getName] 1
+  }
+}
+
+# ECO_PRE_BEFORE_GRT 1: the level's own edits run before the incremental global route
+# starts. Every net of an instance that changes while it runs loses its wires at its end,
+# even where the cell only changed threshold voltage (on update5's database:
+# clknet_leaf_41 and clknet_3_3 after a swap of clkbuf_leaf_41, while the same swap
+# before the start kept them); edits that keep every footprint can so keep every wire.
+set pre_before_grt [expr {[info exists ::env(ECO_PRE_BEFORE_GRT)] && $::env(ECO_PRE_BEFORE_GRT) eq "1"}]
+if {$pre_before_grt && [info exists ::env(ECO_PRE_TCL)] && $::env(ECO_PRE_TCL) ne ""} {
+  source $::env(ECO_PRE_TCL)
+}
+
 # Fillers out, router ready
 remove_fillers
 source $::env(ECO_GRT_TCL)
@@ -186,7 +206,9 @@ global_route -start_incremental
 # The level's own edits ahead of the repairs (ECO_PRE_TCL), with the extracted
 # parasitics read again afterwards for the nets they left
 if {[info exists ::env(ECO_PRE_TCL)] && $::env(ECO_PRE_TCL) ne ""} {
-  source $::env(ECO_PRE_TCL)
+  if {!$pre_before_grt} {
+    source $::env(ECO_PRE_TCL)
+  }
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
@@ -455,16 +477,16 @@ dict for {name pins} $after {
 }
 puts "eco: $rerouted nets to route again, routing rule cleared on $rules_cleared routed nets"
 global_route -end_incremental
-set wired 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    incr wired
+# Nets that had wires at the start and have none now, whether the ECO took them off or the
+# incremental global route did
+set unrouted 0
+dict for {name flag} $wired_before {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] eq "NULL"} {
+    incr unrouted
   }
 }
-puts "eco: [llength [$block getNets]] nets, $wired of them with wires before detailed routing"
-if {$rerouted == 0 && $wired == 0} {
-  error "eco: no net to route again, but no net has wires"
-}
+puts "eco: [dict size $wired_before] nets routed at the start, $unrouted of them without wires before detailed routing"
 
 # Detailed routing, with the flow's own arguments
 set arguments {}
@@ -472,11 +494,12 @@ append_env_var arguments dbProcessNode -db_process_node 1
 append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-if {$rerouted > 0} {
+if {$rerouted > 0 || $unrouted > 0} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1 {*}$arguments
 } else {
-  # No net lost its wires (threshold-voltage swaps under the routing footprint rule):
-  # every wire is the routed run's, and the router would only sweep the block again.
+  # No net lost its wires (threshold-voltage swaps before the incremental global route,
+  # under the routing footprint rule): every wire is the routed run's, and the router
+  # would only sweep the block again.
   puts "eco: no net to route again, detailed routing skipped"
   set file [open $::env(REPORTS_DIR)/5_route_drc.rpt w]
   close $file
