@@ -14,8 +14,8 @@ PORT_RESULTS = $(PORT_WORK)/results/asap7/ftx_port/base
 # The partition variant that the top's views, sign-off and the project's own checks read:
 # eco3, the third ECO round on the flow's routed run (base; rounds eco and eco2 between)
 PORT_VARIANT ?= eco3
-# The top's variant alike: base, or eco once cluster-eco has routed clean
-CLUSTER_VARIANT ?= base
+# The top's variant alike: eco, the ECO round on the flow's routed run (base)
+CLUSTER_VARIANT ?= eco
 PORT_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/flow/ftx_port/config.mk \
             WORK_HOME=$(PORT_WORK) NUM_CORES=$(THREADS)
 

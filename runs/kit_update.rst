@@ -403,3 +403,103 @@ the M7 crossing of the partition row (245 ps at SS), and arrives at ``u_east1.dl
 at 1,066 ps; the DLP wire from there into ``u_port1/dlp[20]`` reaches 877 ps of slew.
 This update started from cluster-route-7, without the top ECO's clock fixes; the next
 one starts from cluster-eco-4 (``CLUSTER_UPDATE_BASE=eco``).
+
+port-update5: full sign-off
+---------------------------
+
+``signoff run -j 4 signoff/ftx_port_update.toml --record`` with variant update5 (33 min;
+figures in ``runs/signoff.csv`` until update6's run replaced them)::
+
+   FAIL  slack        output_setup/func/SS -6.6 ps, u_stamp.phy_data[245] to phy_data[245], 13 of 295 outputs;
+                      hold/func/FF -2.0 ps, phy_credit to phy_credit_q, 1 endpoint;
+                      the pending rows of hold at TT (update4's) fail as stale: nothing fails under them
+   OPEN  clocks       slew/func/TT 67.8 ps at phy_credit_q CLK (at most 60), 1 pin
+   OPEN  frozen       logic: 13,378 changes (tool row)
+   PASS  25 checks, DRC, LVS, IR (0.32%), power (40.9 mW), equiv, rtl, gatesim, bench,
+         coverage and mutants among them; port register skew 37.3 ps
+   SIGNOFF FAIL ftx_port_update (not signed off): 25 passed; failed: slack; open: frozen, clocks
+
+The ``frozen`` figures of this run gave the first sign of what the next section
+describes: 24,402 nets rerouted and 1,619 cells moved since port-eco-3, where the five
+rounds' own counts add up to far fewer.
+
+What the ECO stage kept
+-----------------------
+
+The rounds' logs count the nets whose wires the stage takes off (update5: 186), and the
+records above repeat those counts. A test on update5's database in a session of its own
+(read, fillers out, the level's global route settings, ``global_route
+-start_incremental``, ``detailed_placement``, ``pin_access``, ``global_route
+-end_incremental``) counted the nets with wires after each step::
+
+   start 33415, detailed_placement 33415, pin_access 33415, end of the incremental route 0
+
+The router's pin access, followed by the end of the incremental global route, takes the
+wires off every net. Every round run with ``ECO_PIN_ACCESS=1`` (the partition's update
+from port-update-3, the variant ``update``, to port-update5; cluster-eco-3 and -4;
+cluster-update-1 to -3) therefore routed the whole block again from the new guides, which is why each first pass counted over 10,000
+markers and took an hour at the partition, and why the branch nets of the tree moved in
+update4 where sta on the extracted layout had foreseen nothing. The routed results were
+signed as they were drawn; only the counts of nets routed again were wrong. The port ECO
+rounds port-eco-1 to -3 ran without pin access.
+
+A second test: a cell swapped to another threshold voltage while the incremental route
+runs loses its nets' wires at its end (``clkbuf_leaf_41`` swapped: ``clknet_leaf_41`` and
+``clknet_3_3`` without wires), the same swap before the route starts keeps them.
+
+``flow/lib/eco.tcl`` now leaves pin access out when no cell is new or moved, runs the
+level's edits before the incremental route starts when ``ECO_PRE_BEFORE_GRT=1``, counts
+the nets routed at the start that have no wires before detailed routing, and routes
+whenever there is one (detailed routing is skipped only when every wire stands). Rounds
+with new or moved cells still route the whole block again; a pin access check that
+leaves the other wires alone is not written yet.
+
+port-update6: the update's sixth round (variant ``update6``, the variant of record)
+---------------------------------------------------------------------------------
+
+Threshold-voltage swaps only, chosen in sta on update5's sign-off layout, parasitics and
+effective constraints (which read -6.60 ps and -2.03 ps, as sign-off did), each swap
+tried with ``replace_cell`` on the same parasitics:
+
+* the leaf buffers of the failing PHY output registers are BUFx24 L; swapping
+  ``clkbuf_leaf_42`` to SL alone brought PHY output setup from -6.6 to -4.0 ps at SS
+  (about 2.6 ps a leaf); all 21 leaves of the output registers with less than 6 ps at SS
+  to SL: PHY output setup +1.7 ps, worst setup at SS +1.06 ps, hold at FF unchanged;
+* ``hold_eco9808`` (BUFx2 SL) on phy_credit_q's input to R: hold at FF from -2.0 to +0.7
+  ps; the input's setup at SS is then +2.0 ps, so no more delay fits: ``wire2008`` to L
+  read setup -1.4 ps, ``place6792`` to R -10.3 ps, ``_30581_`` to R -4.9 ps;
+* phy_credit_q's clock slew (68.1 ps at TT) stays: its pin lies at the far end of the
+  branch net ``clknet_3_3``, and the swaps do not reach it.
+
+``eco/kit_update/port_vt.tcl`` makes the 22 swaps and checks each cell's name and master;
+``make port-update6`` runs them with no repair, no pins to reroute and
+``ECO_PRE_BEFORE_GRT=1``. Attempts:
+
+1. Swaps inside the incremental route, pin access run: no net kept its wires; with no
+   net counted as changed, detailed routing was skipped, and the final report stopped on
+   ``RCX-0107: Nothing is extracted out of 33443 nets``. This found the first defect
+   above.
+2. Pin access left out, swaps still inside the incremental route: 26 clock nets and one
+   signal net (the swapped cells' nets) without wires in the GDS. A timing sign-off of
+   that layout read setup -19.8 ps at phy_credit_q: not a layout to judge; it found the
+   second defect.
+3. ``ECO_PRE_BEFORE_GRT=1``: all 33,415 routed nets keep their wires, no net is routed
+   again, detailed routing is skipped; the round took 25 minutes to the GDS on 4
+   threads.
+
+``make eco-update-port`` on update6::
+
+   pass  0 banned instances
+   pass  4 macros, 0 moved, removed or changed
+   pass  4 macros FIXED, 0 not
+   pass  2521 tap cells, 0 moved, removed or changed
+   pass  2521 tap cells FIXED, 0 not
+   pass  die area ( 0 0 ) ( 80352 245700 )
+   pass  7854 resized cells, 0 of another function
+   pass  742 added cells, 0 not a buffer or inverter
+   pass  0 removed cells
+
+Timing sign-off first (``--only slack,clocks,electrical``): setup +0.53 ps and hold
++0.56 ps over both modes and all corners, PHY output setup met, electrical pass, clock
+slew at TT 68.1 ps at phy_credit_q CLK (open); the five pending rows of PHY output setup
+and hold failed as stale and were removed.

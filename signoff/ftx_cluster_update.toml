@@ -5,7 +5,7 @@ name = "ftx_cluster_update"
 
 [vars]
 variant = "update"
-start = "base"
+start = "eco"
 
 [files]
 # the frozen RTL synthesized with the updated kit (make cluster-update-synth)

@@ -11,24 +11,24 @@ fabric retiming slices, the ACK/NAK and DLP registers, and the APB register bloc
 The partition is signed off: `signoff run` of `ftx_port` gives SIGNOFF PASS (27 checks,
 routing, DRC, LVS, IR drop, timing at every corner and mode, coverage and mutants among
 them) on port-eco-3, the third ECO round on its routed run port-route-4. The top is not
-signed off. Its run of record is still cluster-route-7 (variant `base`); with
-port-eco-3's timing views and GDS its run (without DRC, mutants and coverage, which CI
-runs on the frozen RTL) fails setup on the DLP and fabric inputs, hold on the PHY credit
-and fabric inputs, the slew of the M7 crossings and of some clock leaves, and the port
-register skew at the slow corner. The top's own ECO (cluster-eco-4, variant `eco`) routes
-clean with the partitions still FIXED; without DRC, mutants and coverage it passes the
-port register skew at every corner and hold at TT, leaves the data slew only on the two
-M7 crossings, and brings clock slew at TT from 133.6 to 86.3 ps, with setup (-58.2 ps)
-and hold at FF (-17.8 ps) where cluster-route-7 has them. Its DRC has not finished, so
-it is not yet the run of record (`runs/cluster_route.rst`). What fails is listed with
-its figure in `signoff/pending` (details under Open items).
+signed off. Its run of record is cluster-eco-4 (variant `eco`), the top's ECO on its
+routed run cluster-route-7, with the partitions FIXED: DRC passes on the drawn windows,
+and without mutants and coverage (which CI runs on the frozen RTL) it passes 23 checks,
+the port register skew at every corner and hold at TT among them, and fails setup at SS
+(-58.2 ps, fabric inputs of slice 7, the east reset and two PHY credit inputs), hold at
+FF (-17.8 ps, PHY credit inputs) and at SS (-3.1 ps, inside two slices), clock slew at TT
+(86.3 ps on 25 pins) and the data slew of the two M7 crossings (374.5 ps)
+(`runs/cluster_route.rst`). What fails is listed with its figure in `signoff/pending`
+(details under Open items).
 
 The late kit update (xp33 cells banned, 15% more wire capacitance on M1 to M7) is taken
-as an ECO on the signed partition, now in four rounds: the fourth (port-update4, variant
-`update4`) has no xp33 cell, keeps the pins, outline, SRAMs and tap cells (FIXED), and
-meets setup at SS, but misses PHY output setup by 7.0 ps (12 outputs), hold by 14.8 ps
-at FF and 7.2 ps at TT, and clock slew at TT on one pin, so the update is not signed
-off. The top's update (cluster-update-2) routes clean with no xp33 cell and the
+as an ECO on the signed partition, now in six rounds: the sixth (port-update6, variant
+`update6`) has no xp33 cell, keeps the pins, outline, SRAMs and tap cells (FIXED), and
+meets setup and hold at every corner and mode (+0.5 ps and +0.6 ps), PHY output setup
+included; its sign-off reads SIGNOFF OPEN with two open items, both on the pending list:
+the clock slew at TT on one pin (`phy_credit_q`, 68.1 ps against 60 ps) and the frozen
+logic comparison, which the tool cannot make across a kit change (`tool:` row). The
+top's update (cluster-update-3, on cluster-eco-4) routes clean with no xp33 cell and the
 partitions FIXED (`runs/kit_update.rst`).
 
 ![ftx_cluster routed](runs/images/ftx_cluster_route.png)
