@@ -921,9 +921,12 @@ brings the port registers back within 5% of the period at every corner, at the c
 setup on the PHY outputs, whose registers now launch later (run port-update2 in the run
 record Late kit update). The third round swaps the delay cells that slew repair had put
 on repeater sites for buffers, and bars delay cells from slew and setup repair; the
-fourth repairs setup by threshold voltage alone, which keeps every wire, and meets setup
-at SS (run port-update4). Every ECO round keeps the SRAMs, tap cells and, at the top, the
-partitions FIXED.
+fourth repairs setup by threshold voltage alone and meets setup at SS (run
+port-update4). The fifth adds delay cells at the hold misses; the sixth swaps the leaf
+buffers of the late PHY output registers and one hold buffer across threshold voltages,
+before the router is started, so that every wire stays, and meets setup and hold at
+every corner (run port-update6). Every ECO round keeps the SRAMs, tap cells and, at the
+top, the partitions FIXED.
 
 Model checking
 ==============

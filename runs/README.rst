@@ -342,7 +342,7 @@ what followed.
      - ``kit_update.rst``
    * - cluster-eco-4 on cluster-route-7
      - ftx_cluster
-     - ECO, GDS (sign-off figures, DRC not run)
+     - ECO, GDS (sign-off figures; DRC alone, pass); run of record
      - -58.2
      - -2,190
      - -17.8
@@ -350,6 +350,36 @@ what followed.
      - 0 (router)
      -
      - ``cluster_route.rst``
+   * - port-update5 on port-update4 (variant update5)
+     - ftx_port
+     - kit update round 5, GDS (sign-off figures)
+     - -6.6 (PHY outputs; register paths met)
+     - -38.0
+     - -2.0
+     - 0
+     - 0 (router)
+     -
+     - ``kit_update.rst``
+   * - port-update6 on port-update5 (variant update6)
+     - ftx_port
+     - kit update round 6, GDS (sign-off figures, recorded); variant of record
+     - +0.5
+     - 0
+     - +0.6
+     - 0
+     - no detailed routing (every wire kept)
+     -
+     - ``kit_update.rst``
+   * - cluster-update-3 on cluster-eco-4 (variant update)
+     - ftx_cluster
+     - kit update, GDS (sign-off figures, DRC separate)
+     - -67.1
+     - -8,203
+     - -53.6
+     - 0
+     - 0 (router)
+     -
+     - ``kit_update.rst``
 
 Hold is at the fast corner from the clock tree on. The figures of clock-tree and
 global-route rows are the flow's own, with placement or global-route parasitics; the
@@ -416,8 +446,16 @@ The top's update (2 h 28 min beside the partition's runs) comes on top of that.
 
 In the seventh pass three runs went side by side (15 cores): the partition's third and
 fourth update rounds on 6 threads took 77 and 93 minutes from extraction to GDS (router
-53 and 67 minutes, 15.8 GB; the fourth routed only 83 nets again, but the router still
-swept the whole partition in each pass), the top's ECO (cluster-eco-4) and the top's
+53 and 67 minutes, 15.8 GB; the fourth counted only 83 nets to route again, but its pin
+access check had taken the wires off every net, so the router routed the whole partition
+again: ``kit_update.rst``, What the ECO stage kept), the top's ECO (cluster-eco-4) and the top's
 update (cluster-update-2) on 4 threads each 3 h 6 min and 3 h 24 min (router 2 h 31 min
 and 2 h 42 min, 9.0 and 9.2 GB). Sign-off took 26 minutes for update3 (-j 6), and 40
 minutes for each top run without DRC, mutants and coverage (-j 4).
+
+In the eighth pass: the partition's sixth update round, with every wire kept and no
+detailed routing, took 25 minutes from extraction to GDS on 4 threads, its full sign-off
+40 minutes (-j 4); the top's update (cluster-update-3) took 2 h 25 min on 6 threads from
+extraction to GDS (router 1 h 18 min, 9.7 GB, routing every net), its sign-off without
+DRC, mutants and coverage 32 minutes (-j 6); the top's DRC check alone took 7,150 s on
+cluster-eco-4 (-j 5).

@@ -503,3 +503,100 @@ Timing sign-off first (``--only slack,clocks,electrical``): setup +0.53 ps and h
 +0.56 ps over both modes and all corners, PHY output setup met, electrical pass, clock
 slew at TT 68.1 ps at phy_credit_q CLK (open); the five pending rows of PHY output setup
 and hold failed as stale and were removed.
+
+The full sign-off, ``signoff run -j 4 signoff/ftx_port_update.toml --record`` (variant
+update6, 40 minutes; figures in ``runs/signoff.csv``)::
+
+   PASS  slack        36 of 36 items passed (setup +0.53 ps, hold +0.56 ps)
+   OPEN  clocks       slew/func/TT 68.098 ps (at most 60), phy_credit_q$_SDFF_PN0_/CLK; 1 of 6315 pins over
+   OPEN  frozen       logic: 13378 changes (tool row)
+   PASS  drc          3 of 3 items passed (45 of the die's 225 windows)
+   PASS  lock, placement, size, structure, grid, design, equiv, lvs, macros, crossings, parasitics,
+         electrical, corners, routing, bench, power, coverage, rtl, exceptions, constrained, sdc,
+         ir, gatesim, mutants
+   SIGNOFF OPEN ftx_port_update (not signed off): 26 passed; open: frozen, clocks
+
+Port register skew 35.8 ps, IR drop 0.32%, power 41.1 mW. Every failure is on the
+pending list; the update at the partition is one clock pin short of its timing. That pin
+(phy_credit_q's clock, at the far end of the branch net the fourth round hung it on)
+needs the branch net changed, which reroutes it and moves the leaves under it; with the
+wires now kept by the stage, the next round can reroute that one net alone and time the
+result before routing.
+
+cluster-update-3 (variant ``update``, on cluster-eco-4)
+-------------------------------------------------------
+
+``make cluster-update`` with ``CLUSTER_UPDATE_BASE=eco`` (now the default) on 6 threads,
+against update5's partition views (``make port-update-views`` with update5, before the
+sixth round), with the footprint rule ``routing`` so that threshold-voltage swaps keep
+their place. The first attempt stopped after legalization::
+
+   [WARNING DPL-0005] Overlap check failed (3).
+    u_east5.ack_seq\[3\]$_DFF_P_ (SDFHx2_ASAP7_75t_R) overlaps hold15486 (HB4xp67_ASAP7_75t_R)
+
+Setup repair had widened three of the top's placed port registers, which the stage holds
+locked and so does not legalize. The stage now gives such a held cell its master back
+after the repairs (a swap that keeps the footprint stands); a second attempt stopped on
+the lookup of the register's escaped name in the timer, and the third swaps the master
+through the database. Third attempt::
+
+   swap_banned: 5244 cells swapped, 2549 of them wider
+   slew repair: 19 resized, 79 buffers; setup repair: 84 resized (61 to another threshold voltage)
+   17 hold buffers (RSZ-0064: not all hold checks within margin)
+   eco: 3 held cells resized by the repairs restored to their master
+   eco: 3330 cells to legalize with 0 free sites beside them, 35546 locked
+   eco: 21063 nets to route again
+
+The router ended clean after seven passes (13,763, 1,629, 1,020, 58, 2, 2 and 0
+violations; 1 h 18 min on 6 threads, 9.7 GB peak); as the section on what the stage kept
+explains, pin access had taken every wire off, so this was a full route. The round took
+2 h 25 min from extraction to the merged GDS. Before its fill and final report ran, the
+top's copy of the partition views had been replaced by update6's (``make
+port-update-views``): its merged GDS holds update6's partition, and its final report and
+sign-off read update6's views, while its repairs had read update5's (the two differ in
+the PHY output registers' leaf buffers and one hold buffer).
+
+``make eco-update-cluster`` (start cluster-eco-4)::
+
+   pass  0 banned instances
+   pass  8 macros, 0 moved, removed or changed
+   pass  8 macros FIXED, 0 not
+   pass  1263 tap cells, 0 moved, removed or changed
+   pass  1263 tap cells FIXED, 0 not
+   pass  die area ( 0 0 ) ( 681102 268380 )
+   pass  5329 resized cells, 0 of another function
+   pass  523 added cells, 0 not a buffer or inverter
+   pass  0 removed cells
+
+Sign-off without DRC, mutants and coverage (``signoff run -j 6
+signoff/ftx_cluster_update.toml --only`` the rest, 32 minutes)::
+
+   FAIL  slack        setup/func/SS -67.1 ps, fab_p6_data[80] to u_slice6/pin_entry[80], 682 of 17,076 endpoints;
+                      hold/func/FF -53.6 ps, phy_p0_credit to u_port0/phy_credit, 9 endpoints;
+                      hold/func/TT -33.8 ps, 7 endpoints; hold at SS met
+   FAIL  electrical   slew/func/SS 22 pins over, u_slice0/_2818_/A 546.5 ps; slew at TT 19 pins, FF 3 pins (the crossings);
+                      capacitance u_slice0/hold25334/Y 23.96 fF (at most 23.04)
+   FAIL  clocks       port_skew/func/SS 47.1 ps (u_slice4/pin_valid, 2 of 2,545 over), TT and FF pass;
+                      slew/func/TT 90.8 ps at u_cfg_link.phase[3] CLK, 27 pins over
+   OPEN  frozen       logic: 12,364 changes (tool row)
+   OPEN  levels       ftx_port: the partition update's report says OPEN
+   PASS  lock, size, structure, design, placement, grid, parasitics, corners, equiv, crossings, macros,
+         power, routing, rtl, bench, lvs, gatesim, ir, exceptions, constrained, sdc, goals
+   SIGNOFF FAIL ftx_cluster_update (not signed off): 22 passed; failed: slack, clocks, electrical; open: frozen, levels
+
+Against cluster-update-2 (which started from cluster-route-7) setup is 57 ps better,
+hold at FF 32 ps better, the south east registers no longer set the port skew, and the
+data slew is down from 80 pins to 22. What is new: hold repair put a delay cell
+(``u_slice0/hold25334``, HB4xp67) ahead of a 15-load net in slice 0, 25 um long, which
+reads 546 ps of slew at its loads and is 0.9 fF over its capacitance limit; the slew and
+setup repairs may not use delay cells (``ECO_REPEATER_DONT_USE``), and hold repair ran
+after them. The PHY credit hold at FF grew from -17.8 ps (cluster-eco-4 on port-eco-3's
+views) to -53.6 ps. The pending rows of the update were rewritten to this run; three of
+the old rows had their reason joined to their name (no space after a long name), so
+sign-off read them as items of their own.
+
+Its DRC check (``--only drc``, -j 5) started at once on the merged GDS; its result is
+in the next section when it has ended.
+
+The layout picture, drawn as the others by ``flow/lib/layout_image.tcl``, is
+``runs/images/ftx_cluster_update.png``: at this scale it is cluster-route-7's.
