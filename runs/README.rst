@@ -372,7 +372,7 @@ what followed.
      - ``kit_update.rst``
    * - cluster-update-3 on cluster-eco-4 (variant update)
      - ftx_cluster
-     - kit update, GDS (sign-off figures, DRC separate)
+     - kit update, GDS (sign-off figures; DRC alone, pass)
      - -67.1
      - -8,203
      - -53.6

@@ -595,8 +595,16 @@ views) to -53.6 ps. The pending rows of the update were rewritten to this run; t
 the old rows had their reason joined to their name (no space after a long name), so
 sign-off read them as items of their own.
 
-Its DRC check (``--only drc``, -j 5) started at once on the merged GDS; its result is
-in the next section when it has ended.
+Its DRC check ran alone on the merged GDS (``signoff run -j 5
+signoff/ftx_cluster_update.toml --only drc``, 7,025 s)::
+
+   PASS  drc          3 of 3 items passed, 7025 s
+           note: the deck ran on 373 of the die's 1863 windows; --seed draws others
+           note: 309550 markers lie in 16 rules that stock blocks break too, and are not judged
+
+A second run of slack, clocks, electrical and frozen against the rewritten rows read
+every failure under its row (SIGNOFF PARTIAL, open: frozen, slack, clocks,
+electrical). Mutants and coverage, which judge the RTL, were not run on the update.
 
 The layout picture, drawn as the others by ``flow/lib/layout_image.tcl``, is
 ``runs/images/ftx_cluster_update.png``: at this scale it is cluster-route-7's.

@@ -29,7 +29,8 @@ included; its sign-off reads SIGNOFF OPEN with two open items, both on the pendi
 the clock slew at TT on one pin (`phy_credit_q`, 68.1 ps against 60 ps) and the frozen
 logic comparison, which the tool cannot make across a kit change (`tool:` row). The
 top's update (cluster-update-3, on cluster-eco-4) routes clean with no xp33 cell and the
-partitions FIXED (`runs/kit_update.rst`).
+partitions FIXED and passes DRC, but misses setup, hold, clock and data slew
+(`runs/kit_update.rst`).
 
 ![ftx_cluster routed](runs/images/ftx_cluster_route.png)
 
@@ -162,8 +163,8 @@ Each failing sign-off item has its row in `signoff/pending`. Beyond those:
     PHY credit inputs, port register skew at SS 47.1 ps (2 registers in slice 4), clock
     slew at TT 90.8 ps (27 pins), data slew on 22 pins: the two crossings and a delay cell
     (`u_slice0/hold25334`) that the update's hold repair put ahead of a 15-load net in
-    slice 0, also 0.9 fF over its capacitance limit. Its DRC check ran beside the
-    records (`runs/kit_update.rst`).
+    slice 0, also 0.9 fF over its capacitance limit. Its DRC check, run alone, passes
+    on the drawn windows (`runs/kit_update.rst`).
   - Sign-off's `frozen` logic comparison reads the start's xp33 cells with the updated
     kit's Liberty, which lacks them, and counts them removed (13,378 changes at the
     partition, 12,364 at the top; tried again on every round, the same): a `tool:` row
