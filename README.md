@@ -61,7 +61,7 @@ routed partition, with its four SRAMs in two stacks, is in
 | coverage | 90% of lines and branches | pass at both levels (sign-off `coverage`) | port-route-4 sign-off, CI function run of the top |
 | no unknown control output after reset | four-state run | none unknown | `make xcheck` |
 | sign-off | SIGNOFF PASS at both levels | ftx_port: SIGNOFF PASS, 27 checks (routing, DRC on the drawn windows, LVS, IR drop 0.31%, slack and clocks at every corner and mode, equiv, gatesim, crossings, coverage, mutants among them). ftx_cluster (cluster-eco-4; mutants and coverage left out, DRC in a run of its own): 23 checks pass (LVS, routing, gatesim, equiv, crossings, macros, bench, goals, levels, IR drop 1.26%, port register skew at every corner among them) and DRC passes on the drawn windows; slack, clocks (clock slew at TT) and electrical (slew of the two M7 crossings) are open, rows in `signoff/pending` | port-eco-3 (`signoff run --record`), cluster-eco-4 (`runs/cluster_route.rst`) |
-| late kit update | no xp33 instance at any level, every target met, netlists equivalent to the frozen RTL, outlines, pins and macros unchanged | ftx_port (port-update6): no xp33 instance, SRAMs, tap cells, die and pins as signed off and FIXED (`make eco-update-port`, sign-off `frozen` pins, pin order, outline), equivalent to the frozen RTL resynthesized with the updated kit (`equiv`) and to the RTL (`rtl`), setup +0.5 ps and hold +0.6 ps over every corner and mode, port register skew 35.8 ps, DRC, LVS, IR drop, mutants and coverage pass; one clock pin over the slew limit at TT (68.1 ps) and the frozen logic comparison (`tool:`) open (SIGNOFF OPEN, 26 passed); 7,854 cells resized, 742 added, 0 removed. ftx_cluster (cluster-update-3, on cluster-eco-4): no xp33 instance, partitions and taps FIXED in place, 5,329 cells resized and 523 added, routed clean; its sign-off (without DRC, mutants and coverage) fails setup by 67.1 ps (fabric inputs), hold by 53.6 ps at FF and 33.8 ps at TT (PHY credit inputs), port register skew at SS by 1.7 ps, clock slew at TT (90.8 ps) and data slew (22 pins) | port-update6 (`signoff run signoff/ftx_port_update.toml --record`), cluster-update-3 (`runs/kit_update.rst`) |
+| late kit update | no xp33 instance at any level, every target met, netlists equivalent to the frozen RTL, outlines, pins and macros unchanged | ftx_port (port-update6): no xp33 instance, SRAMs, tap cells, die and pins as signed off and FIXED (`make eco-update-port`, sign-off `frozen` pins, pin order, outline), equivalent to the frozen RTL resynthesized with the updated kit (`equiv`) and to the RTL (`rtl`), setup +0.5 ps and hold +0.6 ps over every corner and mode, port register skew 35.8 ps, DRC, LVS, IR drop, mutants and coverage pass; one clock pin over the slew limit at TT (68.1 ps) and the frozen logic comparison (`tool:`) open (SIGNOFF OPEN, 26 passed); 7,854 cells resized, 742 added, 0 removed. ftx_cluster (cluster-update-3, on cluster-eco-4): no xp33 instance, partitions and taps FIXED in place, 5,329 cells resized and 523 added, routed clean, DRC passes (run alone); its sign-off (without mutants and coverage) fails setup by 67.1 ps (fabric inputs), hold by 53.6 ps at FF and 33.8 ps at TT (PHY credit inputs), port register skew at SS by 1.7 ps, clock slew at TT (90.8 ps) and data slew (22 pins) | port-update6 (`signoff run signoff/ftx_port_update.toml --record`), cluster-update-3 (`runs/kit_update.rst`) |
 
 The runs and their records are in `runs/` (table in `runs/README.rst`). What is not met
 yet stands in `signoff/pending`, a row each with its figure.
