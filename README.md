@@ -85,8 +85,9 @@ through its four chains (and its bad input), and signoff's early run of each lev
 partition on its placed database, the top on its synthesized netlist), and the SRAM
 chip-enable check's bad input. A clean checkout took 40 minutes on 15 cores (at 1c7663b, the
 machine otherwise idle), 36 minutes at efdafb0 beside a sign-off and a routing run, and
-40 minutes at 65ab38c, beside a routing run, and 43 minutes at 5ac0ea7 (at low priority,
-beside the top's sign-off and DRC runs).
+40 minutes at 65ab38c, beside a routing run, 43 minutes at 5ac0ea7 (at low priority,
+beside the top's sign-off and DRC runs), and 35 minutes at d0ede1f, the machine otherwise
+idle.
 
 Other targets:
 
