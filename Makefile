@@ -16,8 +16,19 @@ PORT_RESULTS = $(PORT_WORK)/results/asap7/ftx_port/base
 PORT_VARIANT ?= eco3
 # The top's variant alike: eco, the ECO round on the flow's routed run (base)
 CLUSTER_VARIANT ?= eco
-PORT_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/flow/ftx_port/config.mk \
-            WORK_HOME=$(PORT_WORK) NUM_CORES=$(THREADS)
+PORT_ORFS = OMP_NUM_THREADS=$(PORT_STEP_THREADS) $(MAKE) -f $(FLOW_HOME)/Makefile \
+            DESIGN_CONFIG=$(PROJECT)/flow/ftx_port/config.mk WORK_HOME=$(PORT_WORK) NUM_CORES=$(PORT_STEP_THREADS)
+
+# Threads of each step as its run of record ran, since a run repeats exactly only at the
+# same count: placement as port-route-3, the tree and routing as port-route-4, the ECO
+# rounds as port-eco-1 to -3. Other steps take THREADS.
+PORT_STEP_THREADS = $(THREADS)
+PORT_PLACE_THREADS := 8
+PORT_ROUTE_THREADS := 10
+PORT_ECO_THREADS := 8
+port-synth port-floorplan port-place: PORT_STEP_THREADS = $(PORT_PLACE_THREADS)
+port-cts port-route port-final: PORT_STEP_THREADS = $(PORT_ROUTE_THREADS)
+port-eco port-eco2 port-eco3: PORT_STEP_THREADS = $(PORT_ECO_THREADS)
 
 .PHONY: port-synth port-floorplan port-place port-cts port-route port-final port-eco port-eco2 port-eco3 port-report port-size \
         port-images port-route-image port-check check-floorplan check-place port-early clean-port
@@ -172,27 +183,39 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: signoff signoff-build signoff-checks
 
-# The partition is signed off after its three ECO rounds, the top as the flow routed it;
-# the top's own ECO (cluster-eco) is built too. Then the late kit update on both levels.
-signoff-build:
-	$(MAKE) port-final
-	$(MAKE) port-eco
-	$(MAKE) port-eco2
-	$(MAKE) port-eco3
-	$(MAKE) port-views
-	$(MAKE) cluster-views
-	$(MAKE) cluster-final
-	$(MAKE) cluster-eco
-	$(MAKE) port-update
-	$(MAKE) port-update2
-	$(MAKE) port-update3
-	$(MAKE) port-update4
-	$(MAKE) port-update5
-	$(MAKE) port-update6
-	$(MAKE) port-update-synth
-	$(MAKE) port-update-views
-	$(MAKE) cluster-update-synth
-	$(MAKE) cluster-update
+# The partition is signed off after its three ECO rounds, the top after its own ECO.
+# Two branches start from the signed partition: the top with its ECO, and the partition's
+# update rounds; the top's update needs both. 'make -j 2' runs the branches side by side
+# (8 and 6 threads); each branch runs its steps one at a time.
+.PHONY: signoff-port signoff-cluster signoff-port-update signoff-cluster-update
+
+signoff-build: signoff-cluster-update
+
+signoff-port:
+	$(MAKE) -j1 port-final
+	$(MAKE) -j1 port-eco
+	$(MAKE) -j1 port-eco2
+	$(MAKE) -j1 port-eco3
+	$(MAKE) -j1 port-views
+
+signoff-cluster: signoff-port
+	$(MAKE) -j1 cluster-views
+	$(MAKE) -j1 cluster-final
+	$(MAKE) -j1 cluster-eco
+
+signoff-port-update: signoff-port
+	$(MAKE) -j1 port-update
+	$(MAKE) -j1 port-update2
+	$(MAKE) -j1 port-update3
+	$(MAKE) -j1 port-update4
+	$(MAKE) -j1 port-update5
+	$(MAKE) -j1 port-update6
+	$(MAKE) -j1 port-update-synth
+	$(MAKE) -j1 port-update-views
+
+signoff-cluster-update: signoff-cluster signoff-port-update
+	$(MAKE) -j1 cluster-update-synth
+	$(MAKE) -j1 cluster-update
 
 signoff-checks:
 	mkdir -p $(SIGNOFF_OUT)
@@ -209,4 +232,4 @@ signoff-checks:
 
 signoff:
 	mkdir -p build
-	/usr/bin/time -v -o build/signoff.time sh -c '$(MAKE) signoff-build && $(MAKE) signoff-checks'
+	/usr/bin/time -v -o build/signoff.time sh -c '$(MAKE) -j 2 signoff-build && $(MAKE) signoff-checks'

@@ -42,6 +42,11 @@ define port_update_round
 	  RUN_LOG_NAME_STEM=net_names
 endef
 
+# Threads of each round as it ran (a run repeats exactly only at the same count)
+port-update port-update2: PORT_STEP_THREADS = 8
+port-update3 port-update4: PORT_STEP_THREADS = 6
+port-update5 port-update6: PORT_STEP_THREADS = 4
+
 port-update: kit-update
 	$(call port_update_round,update,eco3,$(PROJECT)/eco/kit_update/swap_banned.tcl,$(PORT_ECO_SETUP_SLACK_MARGIN))
 
@@ -110,8 +115,10 @@ port-update-views:
 # and a cell swapped to another threshold voltage keeps its wires and place (only
 # routing and cut layer shapes are compared: the kit's flavours differ in implant).
 CLUSTER_UPDATE_BASE ?= eco
-CLUSTER_UPDATE_ORFS = OMP_NUM_THREADS=$(CLUSTER_THREADS) $(MAKE) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(PROJECT)/flow/ftx_cluster/config.mk WORK_HOME=$(CLUSTER_WORK) NUM_CORES=$(CLUSTER_THREADS) \
+# 6 threads, as cluster-update-3 ran
+CLUSTER_UPDATE_THREADS := 6
+CLUSTER_UPDATE_ORFS = OMP_NUM_THREADS=$(CLUSTER_UPDATE_THREADS) $(MAKE) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT)/flow/ftx_cluster/config.mk WORK_HOME=$(CLUSTER_WORK) NUM_CORES=$(CLUSTER_UPDATE_THREADS) \
   PORT_VIEWS=$(CLUSTER_UPDATE_VIEWS) KIT_UPDATE=$(KIT_UPDATE_DIR)
 CLUSTER_UPDATE_SPEF = $(CLUSTER_WORK)/results/asap7/ftx_cluster/update/eco_start.spef
 cluster-update: kit-update

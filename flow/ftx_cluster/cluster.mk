@@ -5,14 +5,22 @@ PROJECT ?= $(CURDIR)
 PORT_WORK ?= $(PROJECT)/build/ftx_port
 PORT_RESULTS ?= $(PORT_WORK)/results/asap7/ftx_port/base
 
-# Six threads, fixed so that runs repeat exactly, beside the partition's eight
+# Six threads beside the partition's eight, and for each step of a run of record the count
+# it ran at, since a run repeats exactly only at the same count: the flow as
+# cluster-route-7 (8), the ECO as cluster-eco-4 (4)
 CLUSTER_THREADS := 6
+CLUSTER_STEP_THREADS = $(CLUSTER_THREADS)
+CLUSTER_FLOW_THREADS := 8
+CLUSTER_ECO_THREADS := 4
+cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-route cluster-drt cluster-final \
+  cluster-net-names: CLUSTER_STEP_THREADS = $(CLUSTER_FLOW_THREADS)
+cluster-eco: CLUSTER_STEP_THREADS = $(CLUSTER_ECO_THREADS)
 CLUSTER_WORK ?= $(PROJECT)/build/ftx_cluster
 CLUSTER_RESULTS = $(CLUSTER_WORK)/results/asap7/ftx_cluster/base
 PORT_VIEWS ?= $(PORT_WORK)/views
 CLUSTER_VIEWS ?= $(PROJECT)/build/ftx_cluster_views
-CLUSTER_ORFS = OMP_NUM_THREADS=$(CLUSTER_THREADS) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/flow/ftx_cluster/config.mk \
-               WORK_HOME=$(CLUSTER_WORK) NUM_CORES=$(CLUSTER_THREADS) PORT_VIEWS=$(CLUSTER_VIEWS)
+CLUSTER_ORFS = OMP_NUM_THREADS=$(CLUSTER_STEP_THREADS) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/flow/ftx_cluster/config.mk \
+               WORK_HOME=$(CLUSTER_WORK) NUM_CORES=$(CLUSTER_STEP_THREADS) PORT_VIEWS=$(CLUSTER_VIEWS)
 
 .PHONY: cluster-net-names port-views cluster-views cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt \
         cluster-route cluster-drt cluster-final cluster-eco cluster-check cluster-report cluster-image cluster-route-image \

@@ -52,6 +52,8 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.50
 # chains by location, once the flops have one
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/scan_stitch.tcl
+# slew repair at port-route-3's margin (the script says why)
+export PRE_RESIZE_TCL = $(PORT_FLOW)/place_margin.tcl
 # repair buffers join the supplies before the database is judged
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/supply_connect.tcl
 # report_place.tcl gives the figures; the stock reports cost half a minute a stage in CI
