@@ -67,24 +67,27 @@ PORT_ECO_SETUP_SLACK_MARGIN ?= 5
 # On a routed database the detailed router keeps every wired net through passes 0 to 2
 # and routes only the others, but each pass still sweeps the whole partition (20 minutes
 # on 10 threads). Its repair passes then work near the markers.
-# One round: variant, the variant it starts from, its edits (flow/ftx_port), its repairs
+# One round: variant, the variant it starts from, its edits (flow/ftx_port), its repairs,
+# further settings
 define port_eco_round
 	$(PORT_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(PROJECT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_BASE=$(PORT_WORK)/results/asap7/ftx_port/$(2) \
 	  ECO_DRC_REPORT=$(PORT_WORK)/reports/asap7/ftx_port/$(2)/5_route_drc.rpt \
 	  ECO_GRT_TCL=$(PROJECT)/flow/ftx_port/global_route.tcl \
 	  ECO_PRE_TCL=$(PROJECT)/flow/ftx_port/$(3) ECO_REPAIRS='$(4)' \
-	  ECO_SETUP_SLACK_MARGIN=$(PORT_ECO_SETUP_SLACK_MARGIN)
+	  ECO_SETUP_SLACK_MARGIN=$(PORT_ECO_SETUP_SLACK_MARGIN) $(5)
 	$(PORT_ORFS) FLOW_VARIANT=$(1) do-finish do-gds
 	$(PORT_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl RUN_LOG_NAME_STEM=net_names
 endef
 
 # The first round on the flow's routed run (base), the second and third on the round before
+# The first two rounds ran before the free site beside new cells (ECO_PADDING), the
+# third with it.
 port-eco:
-	$(call port_eco_round,eco,base,eco_clock.tcl,$(PORT_ECO_REPAIRS))
+	$(call port_eco_round,eco,base,eco_clock.tcl,$(PORT_ECO_REPAIRS),ECO_PADDING=0)
 
 port-eco2:
-	$(call port_eco_round,eco2,eco,eco_round2.tcl,$(PORT_ECO_REPAIRS))
+	$(call port_eco_round,eco2,eco,eco_round2.tcl,$(PORT_ECO_REPAIRS),ECO_PADDING=0)
 
 port-eco3:
 	$(call port_eco_round,eco3,eco2,eco_round3.tcl,none)

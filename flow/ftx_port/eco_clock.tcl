@@ -66,4 +66,6 @@ $repeater_net setSigType CLOCK
 puts [format "eco_clock: repeater on %s at (%.1f, %.1f) um driving %s" $late_feed {*}$xy [$repeater_net getName]]
 eco_figures "after the clock edits"
 
+# the delay cell rule of the round as it ran (before the small-buffer rule)
+set ::hold_cells_buffer_first 0
 source [file join [file dirname [info script]] .. lib hold_cells.tcl]

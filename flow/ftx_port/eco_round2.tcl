@@ -20,4 +20,6 @@ replace_cell $cell [lindex [get_lib_cells */BUFx24_ASAP7_75t_SL] 0]
 puts "eco_round2: clkbuf_1_1_0_clk_link_regs to SLVT"
 eco_figures "after the clock edit"
 
+# the delay cell rule of the round as it ran (before the small-buffer rule)
+set ::hold_cells_buffer_first 0
 source [file join [file dirname [info script]] .. lib hold_cells.tcl]

@@ -9,12 +9,15 @@
 # ::hold_cells_margin (ps, default 0): endpoints under it count as misses. Sign-off read
 # hold at FF about 5 ps under the flow's own figures on the partition's ACK/NAK inputs
 # (port-eco-2: -5.5 ps against -0.5 ps).
+# ::hold_cells_buffer_first (default 1): 0 gives a delay cell wherever 50 ps of setup is
+# left, however small the miss, as the partition's first two ECO rounds ran.
 
 # A delay cell takes about 40 ps of setup at the slow corner, a small buffer about 15
 set delay_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0]
 set small_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
 set small_cell_delay 10.0
 set hold_margin [expr {[info exists ::hold_cells_margin] ? $::hold_cells_margin : 0.0}]
+set buffer_first [expr {[info exists ::hold_cells_buffer_first] ? $::hold_cells_buffer_first : 1}]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set added 0
@@ -29,7 +32,7 @@ for {set round 1} {$round <= 6} {incr round} {
     lassign $miss pin_name slack
     set pin [get_pins $pin_name]
     set setup [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
-    if {$setup >= 25.0 && $hold_margin - $slack <= $small_cell_delay} {
+    if {$buffer_first && $setup >= 25.0 && $hold_margin - $slack <= $small_cell_delay} {
       set hold_cell $small_cell
     } elseif {$setup >= 50.0} {
       set hold_cell $delay_cell
