@@ -380,6 +380,26 @@ what followed.
      - 0 (router)
      -
      - ``kit_update.rst``
+   * - port-route-4 rebuilt, committed flow (slew margin 30% at placement)
+     - ftx_port
+     - clock tree (stopped; not port-route-4's tree)
+     - +12.6
+     - -8,855
+     - -19.4
+     -
+     -
+     -
+     - ``port_route.rst``
+   * - port-route-4 rebuilt, placement at 20%
+     - ftx_port
+     - clock tree, equal to port-route-4's (routing stopped for time)
+     - +20.0
+     - -8,796
+     - -17.6
+     -
+     -
+     -
+     - ``port_route.rst``
 
 Hold is at the fast corner from the clock tree on. The figures of clock-tree and
 global-route rows are the flow's own, with placement or global-route parasitics; the
@@ -459,3 +479,11 @@ detailed routing, took 25 minutes from extraction to GDS on 4 threads, its full 
 extraction to GDS (router 1 h 18 min, 9.7 GB, routing every net), its sign-off without
 DRC, mutants and coverage 32 minutes (-j 6); the top's DRC check alone took 7,150 s on
 cluster-eco-4 (-j 5).
+
+In the ninth pass the machine was new and the build folder empty. The partition's
+placement took 17 minutes (8 threads) and its tree 22 to 29 minutes (10 threads), as
+before; the rebuild stopped after the tree, once it had shown that the committed flow
+placed at another slew margin than the signed partition (``port_route.rst``, Rebuild on
+a new machine). Sign-off of the top's update configuration with lock, design, bench,
+coverage and mutants alone took 20 minutes (-j 4). CI from a clean clone took 37 min
+29 s on this machine.

@@ -608,3 +608,20 @@ electrical). Mutants and coverage, which judge the RTL, were not run on the upda
 
 The layout picture, drawn as the others by ``flow/lib/layout_image.tcl``, is
 ``runs/images/ftx_cluster_update.png``: at this scale it is cluster-route-7's.
+
+Function checks of the top's update
+-----------------------------------
+
+The top's update configuration had not run its function checks. ``signoff run -j 4
+signoff/ftx_cluster_update.toml --only lock,design,bench,coverage,mutants`` (20 minutes)::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  design       14 of 14 items passed, 26 s
+   PASS  bench        16 of 16 items passed, 213 s
+   PASS  coverage     3 of 3 items passed, 231 s
+   PASS  mutants      2 of 2 items passed, 1218 s
+   figures: bench_port_gbps=281.63 bench_nak_replay_cycles=7 bench_nak_replay_worst_cycles=14
+
+The two survivors are the ones the top's own runs drew before (``bench.rst``). The
+layout checks of that configuration were not run again, since the build folder was lost
+with the machine.

@@ -651,3 +651,38 @@ The worst flat setup path is the ACK/NAK trunk into ``u_port1/ack_seq_q[7]``, th
 top's port reset register into ``u_port7/port_rst_n`` (-136.9 ps); the worst flat hold
 at FF is ``phy_credit`` of port 2 (-33.1 ps). Hold inside the copies is +8.0 ps at FF,
 against +3.3 ps in the partition's own sign-off.
+
+Rebuild on a new machine
+------------------------
+
+The build folder was lost with the machine, so the partition was built again from the
+committed flow (``make port-place``, then ``make port-cts``, 8 and 10 threads as the runs
+of record). The tree did not come out as port-route-4's::
+
+   port registers: 21 groups moved, 32 gated registers off the mean left as they are
+   final |  1 | 408 | 26 | 7 | 5 | +0.1% |  12.553 | -8855.0 | 0.0 | 1 | phy_data[2]
+   final |  2 | 474 |  0 | +1.7% | -19.365 | -150.587 | ack_valid_q$_SDFF_PN0_/D
+
+port-route-4 kept port-route-3's placement, which had been repaired at a 20% slew
+margin; the margin rose to 30% for the later stages before port-route-4 ran, and the
+committed flow placed at 30% (26 buffers in 12 nets, against 10 in 5 at 20%). Placed
+again at 20% on 8 threads and with the tree on 10, the rebuild gave port-route-3's
+input register move and port-route-4's tree to the last digit::
+
+   input registers: phy_credit_q$_SDFF_PN0_ and 3 cells moved to phy_credit, 225.6 um away
+   port registers: 20 groups moved, 32 gated registers off the mean left as they are
+   final |  1 | 402 | 22 | 4 | 7 | +0.0% |  20.004 | -8795.5 | 0.0 | 0 | phy_data[218]
+   final |  1 |   3 |  0 | +1.5% | -17.636 | -144.473 | ack_seq_q[7]$_SDFF_PN0_/D
+   hold HB4xp67_ASAP7_75t_R                       1552
+
+The flow now repairs placement at 20% (``flow/ftx_port/place_margin.tcl``) and pins the
+thread count of every step of a run of record in the Makefiles (placement 8, tree and
+routing 10, the ECO rounds 8; the update rounds 8, 8, 6, 6, 4, 4; the top's flow 8, its
+ECO 4, its update 6). Two more settings came in with port-eco-3 and would have changed a
+rebuild of the rounds before it: the free site beside new cells and the small buffer for
+hold misses under 10 ps. ``make port-eco`` and ``port-eco2`` now run without them.
+
+Global routing of the rebuilt tree was started and stopped for time, so the rebuild of
+routing and of the three ECO rounds, and with it the check that the signed partition
+comes back as signed, has not run. Tree stage: 22 min 23 s (first try) and 29 min (the
+reproduced one, beside the first try's routing); placement 17 to 20 minutes.

@@ -61,7 +61,7 @@ routed partition, with its four SRAMs in two stacks, is in
 | coverage | 90% of lines and branches | pass at both levels (sign-off `coverage`) | port-route-4 sign-off, CI function run of the top |
 | no unknown control output after reset | four-state run | none unknown | `make xcheck` |
 | sign-off | SIGNOFF PASS at both levels | ftx_port: SIGNOFF PASS, 27 checks (routing, DRC on the drawn windows, LVS, IR drop 0.31%, slack and clocks at every corner and mode, equiv, gatesim, crossings, coverage, mutants among them). ftx_cluster (cluster-eco-4; mutants and coverage left out, DRC in a run of its own): 23 checks pass (LVS, routing, gatesim, equiv, crossings, macros, bench, goals, levels, IR drop 1.26%, port register skew at every corner among them) and DRC passes on the drawn windows; slack, clocks (clock slew at TT) and electrical (slew of the two M7 crossings) are open, rows in `signoff/pending` | port-eco-3 (`signoff run --record`), cluster-eco-4 (`runs/cluster_route.rst`) |
-| late kit update | no xp33 instance at any level, every target met, netlists equivalent to the frozen RTL, outlines, pins and macros unchanged | ftx_port (port-update6): no xp33 instance, SRAMs, tap cells, die and pins as signed off and FIXED (`make eco-update-port`, sign-off `frozen` pins, pin order, outline), equivalent to the frozen RTL resynthesized with the updated kit (`equiv`) and to the RTL (`rtl`), setup +0.5 ps and hold +0.6 ps over every corner and mode, port register skew 35.8 ps, DRC, LVS, IR drop, mutants and coverage pass; one clock pin over the slew limit at TT (68.1 ps) and the frozen logic comparison (`tool:`) open (SIGNOFF OPEN, 26 passed); 7,854 cells resized, 742 added, 0 removed. ftx_cluster (cluster-update-3, on cluster-eco-4): no xp33 instance, partitions and taps FIXED in place, 5,329 cells resized and 523 added, routed clean, DRC passes (run alone); its sign-off (without mutants and coverage) fails setup by 67.1 ps (fabric inputs), hold by 53.6 ps at FF and 33.8 ps at TT (PHY credit inputs), port register skew at SS by 1.7 ps, clock slew at TT (90.8 ps) and data slew (22 pins) | port-update6 (`signoff run signoff/ftx_port_update.toml --record`), cluster-update-3 (`runs/kit_update.rst`) |
+| late kit update | no xp33 instance at any level, every target met, netlists equivalent to the frozen RTL, outlines, pins and macros unchanged | ftx_port (port-update6): no xp33 instance, SRAMs, tap cells, die and pins as signed off and FIXED (`make eco-update-port`, sign-off `frozen` pins, pin order, outline), equivalent to the frozen RTL resynthesized with the updated kit (`equiv`) and to the RTL (`rtl`), setup +0.5 ps and hold +0.6 ps over every corner and mode, port register skew 35.8 ps, DRC, LVS, IR drop, mutants and coverage pass; one clock pin over the slew limit at TT (68.1 ps) and the frozen logic comparison (`tool:`) open (SIGNOFF OPEN, 26 passed); 7,854 cells resized, 742 added, 0 removed. ftx_cluster (cluster-update-3, on cluster-eco-4): no xp33 instance, partitions and taps FIXED in place, 5,329 cells resized and 523 added, routed clean, DRC passes (run alone); its sign-off fails setup by 67.1 ps (mutants and coverage pass in a run of their own) (fabric inputs), hold by 53.6 ps at FF and 33.8 ps at TT (PHY credit inputs), port register skew at SS by 1.7 ps, clock slew at TT (90.8 ps) and data slew (22 pins) | port-update6 (`signoff run signoff/ftx_port_update.toml --record`), cluster-update-3 (`runs/kit_update.rst`) |
 
 The runs and their records are in `runs/` (table in `runs/README.rst`). What is not met
 yet stands in `signoff/pending`, a row each with its figure.
@@ -87,7 +87,7 @@ chip-enable check's bad input. A clean checkout took 40 minutes on 15 cores (at 
 machine otherwise idle), 36 minutes at efdafb0 beside a sign-off and a routing run, and
 40 minutes at 65ab38c, beside a routing run, 43 minutes at 5ac0ea7 (at low priority,
 beside the top's sign-off and DRC runs), and 35 minutes at d0ede1f, the machine otherwise
-idle.
+idle, and 37 minutes at ef0cd99 on a new machine, beside the partition's placement and tree.
 
 Other targets:
 
@@ -126,6 +126,14 @@ Python 3; the layout pictures need `xvfb-run` (Debian package `xvfb`).
 
 Each failing sign-off item has its row in `signoff/pending`. Beyond those:
 
+- Rebuilding from the committed flow: on a new machine the partition's tree came out
+  unlike port-route-4's, since the signed partition had been placed at a 20% slew margin
+  and the flow then placed at 30%. Placed at 20% and run at the recorded thread counts
+  (now pinned in the Makefiles), the rebuild gives port-route-4's tree exactly
+  (`runs/port_route.rst`, Rebuild on a new machine). Its routing, the three ECO rounds
+  and a sign-off of the rebuilt partition have not run, nor has any rebuild of the top
+  or of the update rounds; the update rounds ran with earlier versions of the ECO stage,
+  whose later changes are opt-in or, by reading, leave those rounds as they were.
 - The partition signs off with thin margins: port register skew at FF 45.31 ps against
   45.45 ps (`ack_nak_q` the latest), hold at FF +3.3 ps and setup at SS +7.2 ps on
   `phy_credit_q`. Its clock fix (a repeater and eleven SLVT clock buffers) and its last
@@ -200,4 +208,7 @@ Each failing sign-off item has its row in `signoff/pending`. Beyond those:
 - Cell counts are over the plan's estimates (partition 32,221 against 22,000, whole
   cluster 296,505 against about 190,000).
 - `make signoff` has not been run from a clean checkout in one piece; its stages were run
-  one by one (times in `runs/README.rst`).
+  one by one (times in `runs/README.rst`). It now builds the top and the partition's
+  update rounds side by side (`make -j 2` inside it); added up from the stage times, the
+  longer branch, the six update rounds, takes about 7 hours after the partition's own
+  5 hours, and the top's update 2 to 3 hours after that.
