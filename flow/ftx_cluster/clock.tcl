@@ -112,6 +112,124 @@ if {[info exists ::env(CLUSTER_CTS_DELAY_CHAINS)] && $::env(CLUSTER_CTS_DELAY_CH
   estimate_parasitics -placement
 }
 
+# Long leaves split
+# The tree builder clusters the ungated registers along the north channel into leaves up to
+# 120 um long whatever CTS_CLUSTER_DIAMETER says, and those gave up to 84 ps of clock slew
+# at TT against 60 (clk2eco). A leaf whose registers spread over more than 60 um is cut
+# into runs of at most 40 um along its longer side; each further run gets a buffer of the
+# leaf's own master, driven from the leaf buffer's input net, so the depth stays the same.
+proc clock_leaf_loads {inst} {
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return {}
+  }
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {[$pin getInst] eq $inst} continue
+    set master [[$pin getInst] getMaster]
+    if {[$master isBlock] || ![regexp {^(SDFH|DFF|ICG|DHL|DLL)} [$master getName]]} {
+      return {}
+    }
+    lappend loads $pin
+  }
+  return $loads
+}
+
+proc split_long_leaves {limit run} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend leaves $inst
+    }
+  }
+  set added 0
+  foreach inst $leaves {
+    set loads [clock_leaf_loads $inst]
+    if {[llength $loads] < 2} continue
+    set points {}
+    foreach pin $loads {
+      set box [$pin getBBox]
+      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $pin]
+    }
+    set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+    set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+    set width [expr {([lindex $xs end] - [lindex $xs 0]) / double($dbu)}]
+    set height [expr {([lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
+    if {$width + $height <= $limit} continue
+
+    # Runs along the longer side, each at most $run um from its first register
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set points [lsort -integer -index $axis $points]
+    set runs {}
+    set current {}
+    set start 0
+    foreach point $points {
+      set position [lindex $point $axis]
+      if {[llength $current] && ($position - $start) / double($dbu) > $run} {
+        lappend runs $current
+        set current {}
+      }
+      if {![llength $current]} {
+        set start $position
+      }
+      lappend current $point
+    }
+    lappend runs $current
+    if {[llength $runs] < 2} continue
+
+    # Runs nearest the leaf buffer stay on it
+    set input [[$inst findITerm A] getNet]
+    set master [$inst getMaster]
+    set name [$inst getName]
+    set net_name [[[$inst findITerm Y] getNet] getName]
+    lassign [$inst getLocation] x0 y0
+    set nearest 0
+    set best ""
+    for {set index 0} {$index < [llength $runs]} {incr index} {
+      foreach point [lindex $runs $index] {
+        set distance [expr {abs([lindex $point 0] - $x0) + abs([lindex $point 1] - $y0)}]
+        if {$best eq "" || $distance < $best} {
+          set best $distance
+          set nearest $index
+        }
+      }
+    }
+    set part 0
+    for {set index 0} {$index < [llength $runs]} {incr index} {
+      if {$index == $nearest} continue
+      incr part
+      set group [lindex $runs $index]
+      set x 0
+      set y 0
+      foreach point $group {
+        incr x [lindex $point 0]
+        incr y [lindex $point 1]
+      }
+      set x [expr {$x / [llength $group] - [$master getWidth] / 2}]
+      set y [expr {$y / [llength $group]}]
+      set buffer [odb::dbInst_create $block $master ${name}_split$part]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block ${net_name}_split$part]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $net
+      foreach point $group {
+        set pin [lindex $point 2]
+        $pin disconnect
+        $pin connect $net
+      }
+      incr added
+    }
+    puts [format "clock: %s split, %d registers over %.1f um in %d runs" $name [llength $loads] \
+      [expr {$width + $height}] [llength $runs]]
+  }
+  puts "clock: $added leaf buffers added for long leaves"
+}
+split_long_leaves 60.0 40.0
+
 # Leaf buffers amid their registers
 # The router treats a net that reaches register clock pins as a signal net, on M2 to M4.
 # A leaf buffer left 95 um from sparse registers gave 114 ps of clock slew at TT, so each

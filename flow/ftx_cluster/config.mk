@@ -110,9 +110,9 @@ export CTS_CLUSTER_DIAMETER = 40
 # wire estimate and routing of the clock on M5 to M7 (clock.tcl, global_route.tcl)
 export MIN_CLK_ROUTING_LAYER = M5
 export PRE_CTS_TCL = $(CLUSTER_FLOW)/clock.tcl
-# keep: the tree builder's latency chains stay (cluster-route-7); remove: clock.tcl takes
-# them out and the balance alone brings the groups together
-export CLUSTER_CTS_DELAY_CHAINS ?= keep
+# remove: clock.tcl takes the tree builder's latency chains out and the balance alone
+# brings the groups together; keep: they stay (cluster-route-7)
+export CLUSTER_CTS_DELAY_CHAINS ?= remove
 export POST_CTS_TCL = $(CLUSTER_FLOW)/clock.tcl
 export PORT_VIEWS
 # the flow's SDC by a name of its own, since SDC_FILE is unset by then
