@@ -112,12 +112,13 @@ if {[info exists ::env(CLUSTER_CTS_DELAY_CHAINS)] && $::env(CLUSTER_CTS_DELAY_CH
   estimate_parasitics -placement
 }
 
-# Long leaves split
+# Register tree leaves re-clustered
 # The tree builder clusters the ungated registers along the north channel into leaves up to
-# 120 um long whatever CTS_CLUSTER_DIAMETER says, and those gave up to 84 ps of clock slew
-# at TT against 60 (clk2eco). A leaf whose registers spread over more than 60 um is cut
-# into runs of at most 40 um along its longer side; each further run gets a buffer of the
-# leaf's own master, driven from the leaf buffer's input net, so the depth stays the same.
+# 120 um long whatever CTS_CLUSTER_DIAMETER says, with two leaf buffers 5 um apart serving
+# the same 120 um, and those leaves gave up to 84 ps of clock slew at TT against 60
+# (clk2eco). Cutting them with buffers of their own overflowed global routing on M6 in
+# the north channel. Instead each register goes to the nearest leaf buffer of its tree and
+# each buffer to the centre of its registers, a few rounds, so no net is added.
 proc clock_leaf_loads {inst} {
   set net [[$inst findITerm Y] getNet]
   if {$net eq "NULL" || [llength [$net getBTerms]]} {
@@ -135,100 +136,142 @@ proc clock_leaf_loads {inst} {
   return $loads
 }
 
-proc split_long_leaves {limit run} {
+proc pin_centre {pin} {
+  set box [$pin getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc leaf_span {pins} {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [pin_centre $pin] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc leaf_span_axis {pins} {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [pin_centre $pin] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [expr {$width >= $height ? "x" : "y"}]
+}
+
+proc recluster_leaves {pattern rounds} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set leaves {}
+  set pins {}
   foreach inst [$block getInsts] {
-    if {[string match clkbuf_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
-      lappend leaves $inst
-    }
-  }
-  set added 0
-  foreach inst $leaves {
+    if {![string match $pattern [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
     set loads [clock_leaf_loads $inst]
-    if {[llength $loads] < 2} continue
-    set points {}
-    foreach pin $loads {
-      set box [$pin getBBox]
-      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $pin]
-    }
-    set xs [lsort -integer [lmap point $points {lindex $point 0}]]
-    set ys [lsort -integer [lmap point $points {lindex $point 1}]]
-    set width [expr {([lindex $xs end] - [lindex $xs 0]) / double($dbu)}]
-    set height [expr {([lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
-    if {$width + $height <= $limit} continue
+    if {![llength $loads]} continue
+    lappend leaves $inst
+    lappend pins {*}$loads
+  }
+  if {[llength $leaves] < 2} {
+    error "clock: fewer than two leaves match $pattern"
+  }
+  set worst 0
+  foreach inst $leaves {
+    set worst [expr {max($worst, [leaf_span [clock_leaf_loads $inst]])}]
+  }
+  puts [format "clock: %d leaves of %s with %d registers, the widest over %.1f um" [llength $leaves] $pattern \
+    [llength $pins] [expr {$worst / double($dbu)}]]
 
-    # Runs along the longer side, each at most $run um from its first register
-    set axis [expr {$width >= $height ? 0 : 1}]
-    set points [lsort -integer -index $axis $points]
-    set runs {}
-    set current {}
-    set start 0
-    foreach point $points {
-      set position [lindex $point $axis]
-      if {[llength $current] && ($position - $start) / double($dbu) > $run} {
-        lappend runs $current
-        set current {}
-      }
-      if {![llength $current]} {
-        set start $position
-      }
-      lappend current $point
+  # Start from runs of equal count along the registers' longer side, taken by the leaf
+  # buffers in the same order, since two buffers in one place would split nothing
+  set axis [expr {[leaf_span_axis $pins] eq "x" ? 0 : 1}]
+  set sorted [lsort -integer -index 0 [lmap pin $pins {list [lindex [pin_centre $pin] $axis] $pin}]]
+  set order [lsort -integer -index 0 [lmap inst $leaves {list [lindex [$inst getLocation] $axis] $inst}]]
+  set leaves [lmap item $order {lindex $item 1}]
+  set count [llength $leaves]
+  set centres {}
+  for {set index 0} {$index < $count} {incr index} {
+    set first [expr {$index * [llength $sorted] / $count}]
+    set last [expr {($index + 1) * [llength $sorted] / $count - 1}]
+    set x 0
+    set y 0
+    foreach item [lrange $sorted $first $last] {
+      lassign [pin_centre [lindex $item 1]] px py
+      incr x $px
+      incr y $py
     }
-    lappend runs $current
-    if {[llength $runs] < 2} continue
+    set size [expr {$last - $first + 1}]
+    lappend centres [list [expr {$x / $size}] [expr {$y / $size}]]
+  }
 
-    # Runs nearest the leaf buffer stay on it
-    set input [[$inst findITerm A] getNet]
-    set master [$inst getMaster]
-    set name [$inst getName]
-    set net_name [[[$inst findITerm Y] getNet] getName]
-    lassign [$inst getLocation] x0 y0
-    set nearest 0
-    set best ""
-    for {set index 0} {$index < [llength $runs]} {incr index} {
-      foreach point [lindex $runs $index] {
-        set distance [expr {abs([lindex $point 0] - $x0) + abs([lindex $point 1] - $y0)}]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    # Registers to the nearest centre
+    if {$round > 1} {
+      set centres {}
+      foreach inst $leaves {
+        set box [$inst getBBox]
+        lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    set assignment [dict create]
+    foreach pin $pins {
+      lassign [pin_centre $pin] x y
+      set best ""
+      set nearest 0
+      for {set index 0} {$index < [llength $leaves]} {incr index} {
+        lassign [lindex $centres $index] cx cy
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
         if {$best eq "" || $distance < $best} {
           set best $distance
           set nearest $index
         }
       }
+      dict lappend assignment $nearest $pin
     }
-    set part 0
-    for {set index 0} {$index < [llength $runs]} {incr index} {
-      if {$index == $nearest} continue
-      incr part
-      set group [lindex $runs $index]
+    if {[dict size $assignment] < [llength $leaves]} {
+      puts "clock: round $round would leave a leaf buffer without registers, stopped"
+      break
+    }
+    set moved 0
+    dict for {index group} $assignment {
+      set net [[[lindex $leaves $index] findITerm Y] getNet]
+      foreach pin $group {
+        if {[$pin getNet] ne $net} {
+          $pin disconnect
+          $pin connect $net
+          incr moved
+        }
+      }
+    }
+
+    # Each leaf buffer to the centre of its registers
+    set worst 0
+    dict for {index group} $assignment {
+      set inst [lindex $leaves $index]
       set x 0
       set y 0
-      foreach point $group {
-        incr x [lindex $point 0]
-        incr y [lindex $point 1]
+      foreach pin $group {
+        lassign [pin_centre $pin] px py
+        incr x $px
+        incr y $py
       }
-      set x [expr {$x / [llength $group] - [$master getWidth] / 2}]
+      set x [expr {$x / [llength $group] - [[$inst getMaster] getWidth] / 2}]
       set y [expr {$y / [llength $group]}]
-      set buffer [odb::dbInst_create $block $master ${name}_split$part]
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      set net [odb::dbNet_create $block ${net_name}_split$part]
-      $net setSigType CLOCK
-      [$buffer findITerm A] connect $input
-      [$buffer findITerm Y] connect $net
-      foreach point $group {
-        set pin [lindex $point 2]
-        $pin disconnect
-        $pin connect $net
-      }
-      incr added
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      set worst [expr {max($worst, [leaf_span $group])}]
     }
-    puts [format "clock: %s split, %d registers over %.1f um in %d runs" $name [llength $loads] \
-      [expr {$width + $height}] [llength $runs]]
+    puts [format "clock: round %d, %d registers to another leaf, the widest leaf over %.1f um" $round $moved \
+      [expr {$worst / double($dbu)}]]
+    if {!$moved} break
   }
-  puts "clock: $added leaf buffers added for long leaves"
 }
-split_long_leaves 60.0 40.0
+recluster_leaves clkbuf_*_clk_link_regs 6
 
 # Leaf buffers amid their registers
 # The router treats a net that reaches register clock pins as a signal net, on M2 to M4.

@@ -11,13 +11,8 @@
 # the width the crossing would lose 43 ps at every corner, but the kit's rules want each
 # via as wide as its wire.)
 #
-# Clock slew at TT. Leaves of the ungated register tree run 106 to 168 um along the north
-# channel (clock-pin slew up to 133.6 ps, limit 60). u_slice3/credits[2] stands 110 um
-# west of its leaf buffer and 4 um from u_slice3's other credit registers: it moves to
-# their leaf; u_cfg_link.phase[3] moves to the leaf that ends 2 um from it. The four leaf
-# buffers go from BUFx12 to BUFx24.
-#
-# Then delay cells at the hold misses (hold_cells.tcl). The four signals that cross the
+# Then smaller delay cells on paths near a setup miss (hold_trim.tcl), and delay cells at
+# the hold misses (hold_cells.tcl). The four signals that cross the
 # partition row are kept from the repairs, which could only place a repeater off the row.
 
 set block [ord::get_db_block]
@@ -31,31 +26,10 @@ insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $input] 
   -location $xy -buffer_name clkbuf_east_south_eco -net_name clkbuf_east_south_eco_net
 puts "eco_top: one BUFx4 ahead of clkbuf_east_south"
 
-# Registers to the leaf beside them
-proc move_clock_pin {pin_name net_name} {
-  set block [ord::get_db_block]
-  set term [sta::sta_to_db_pin [get_pins $pin_name]]
-  set net [$block findNet $net_name]
-  if {$term eq "NULL" || $term eq "" || $net eq "NULL"} {
-    error "eco_top: no pin $pin_name or net $net_name"
-  }
-  $term disconnect
-  $term connect $net
-  puts "eco_top: $pin_name to $net_name"
-}
-move_clock_pin {u_slice3/credits[2]$_SDFF_PN0_/CLK} clknet_3_1_1_clk_link_regs
-move_clock_pin {u_cfg_link.phase[3]$_DFF_P_/CLK} clknet_3_0_1_clk_link_regs
+eco_figures "after the clock edit"
 
-set leaf_buffer [lindex [get_lib_cells */BUFx24_ASAP7_75t_L] 0]
-foreach leaf {0 1 4 5} {
-  set cell [get_cells clkbuf_3_${leaf}_1_clk_link_regs]
-  if {$cell eq ""} {
-    error "eco_top: no leaf buffer clkbuf_3_${leaf}_1_clk_link_regs"
-  }
-  replace_cell $cell $leaf_buffer
-}
-puts "eco_top: four leaf buffers to BUFx24"
-eco_figures "after the clock edits"
+source [file join [file dirname [info script]] .. lib hold_trim.tcl]
+eco_figures "after the delay cells were made smaller"
 
 source [file join [file dirname [info script]] .. lib hold_cells.tcl]
 
