@@ -117,8 +117,9 @@ if {[info exists ::env(CLUSTER_CTS_DELAY_CHAINS)] && $::env(CLUSTER_CTS_DELAY_CH
 # 120 um long whatever CTS_CLUSTER_DIAMETER says, with two leaf buffers 5 um apart serving
 # the same 120 um, and those leaves gave up to 84 ps of clock slew at TT against 60
 # (clk2eco). Cutting them with buffers of their own overflowed global routing on M6 in
-# the north channel. Instead each register goes to the nearest leaf buffer of its tree and
-# each buffer to the centre of its registers, a few rounds, so no net is added.
+# the north channel. Instead the registers are cut into the narrowest runs along the
+# channel that the tree's leaves can cover, and each leaf buffer takes one run and moves to
+# its centre, so no net is added.
 proc clock_leaf_loads {inst} {
   set net [[$inst findITerm Y] getNet]
   if {$net eq "NULL" || [llength [$net getBTerms]]} {
@@ -165,7 +166,27 @@ proc leaf_span_axis {pins} {
   return [expr {$width >= $height ? "x" : "y"}]
 }
 
-proc recluster_leaves {pattern rounds} {
+# Runs along one axis, each no wider than width, counted greedily from the low end
+proc axis_runs {sorted width} {
+  set runs {}
+  set current {}
+  set start 0
+  foreach item $sorted {
+    set position [lindex $item 0]
+    if {[llength $current] && $position - $start > $width} {
+      lappend runs $current
+      set current {}
+    }
+    if {![llength $current]} {
+      set start $position
+    }
+    lappend current $item
+  }
+  lappend runs $current
+  return $runs
+}
+
+proc recluster_leaves {pattern} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set leaves {}
@@ -177,101 +198,73 @@ proc recluster_leaves {pattern rounds} {
     lappend leaves $inst
     lappend pins {*}$loads
   }
-  if {[llength $leaves] < 2} {
-    error "clock: fewer than two leaves match $pattern"
+  set count [llength $leaves]
+  if {$count < 2 || [llength $pins] < $count} {
+    error "clock: fewer than two leaves or too few registers match $pattern"
   }
   set worst 0
   foreach inst $leaves {
     set worst [expr {max($worst, [leaf_span [clock_leaf_loads $inst]])}]
   }
-  puts [format "clock: %d leaves of %s with %d registers, the widest over %.1f um" [llength $leaves] $pattern \
+  puts [format "clock: %d leaves of %s with %d registers, the widest over %.1f um" $count $pattern \
     [llength $pins] [expr {$worst / double($dbu)}]]
 
-  # Start from runs of equal count along the registers' longer side, taken by the leaf
-  # buffers in the same order, since two buffers in one place would split nothing
+  # The narrowest runs along the registers' longer side that the leaves can cover
   set axis [expr {[leaf_span_axis $pins] eq "x" ? 0 : 1}]
   set sorted [lsort -integer -index 0 [lmap pin $pins {list [lindex [pin_centre $pin] $axis] $pin}]]
-  set order [lsort -integer -index 0 [lmap inst $leaves {list [lindex [$inst getLocation] $axis] $inst}]]
-  set leaves [lmap item $order {lindex $item 1}]
-  set count [llength $leaves]
-  set centres {}
-  for {set index 0} {$index < $count} {incr index} {
-    set first [expr {$index * [llength $sorted] / $count}]
-    set last [expr {($index + 1) * [llength $sorted] / $count - 1}]
+  set low 0
+  set high [expr {[lindex $sorted end 0] - [lindex $sorted 0 0]}]
+  while {$low < $high} {
+    set middle [expr {($low + $high) / 2}]
+    if {[llength [axis_runs $sorted $middle]] <= $count} {
+      set high $middle
+    } else {
+      set low [expr {$middle + 1}]
+    }
+  }
+  set runs [axis_runs $sorted $low]
+
+  # Spare leaves halve the fullest runs
+  while {[llength $runs] < $count} {
+    set fullest 0
+    for {set index 1} {$index < [llength $runs]} {incr index} {
+      if {[llength [lindex $runs $index]] > [llength [lindex $runs $fullest]]} {
+        set fullest $index
+      }
+    }
+    set run [lindex $runs $fullest]
+    set half [expr {[llength $run] / 2}]
+    set runs [lreplace $runs $fullest $fullest [lrange $run 0 [expr {$half - 1}]] [lrange $run $half end]]
+  }
+
+  # Runs to the leaf buffers in the same order, each buffer to its registers' centre
+  set leaves [lmap item [lsort -integer -index 0 [lmap inst $leaves {list [lindex [$inst getLocation] $axis] $inst}]] {lindex $item 1}]
+  set moved 0
+  set worst 0
+  foreach inst $leaves run $runs {
+    set net [[$inst findITerm Y] getNet]
     set x 0
     set y 0
-    foreach item [lrange $sorted $first $last] {
-      lassign [pin_centre [lindex $item 1]] px py
+    set group {}
+    foreach item $run {
+      set pin [lindex $item 1]
+      if {[$pin getNet] ne $net} {
+        $pin disconnect
+        $pin connect $net
+        incr moved
+      }
+      lassign [pin_centre $pin] px py
       incr x $px
       incr y $py
+      lappend group $pin
     }
-    set size [expr {$last - $first + 1}]
-    lappend centres [list [expr {$x / $size}] [expr {$y / $size}]]
+    $inst setLocation [expr {$x / [llength $run] - [[$inst getMaster] getWidth] / 2}] [expr {$y / [llength $run]}]
+    $inst setPlacementStatus PLACED
+    set worst [expr {max($worst, [leaf_span $group])}]
   }
-
-  for {set round 1} {$round <= $rounds} {incr round} {
-    # Registers to the nearest centre
-    if {$round > 1} {
-      set centres {}
-      foreach inst $leaves {
-        set box [$inst getBBox]
-        lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-      }
-    }
-    set assignment [dict create]
-    foreach pin $pins {
-      lassign [pin_centre $pin] x y
-      set best ""
-      set nearest 0
-      for {set index 0} {$index < [llength $leaves]} {incr index} {
-        lassign [lindex $centres $index] cx cy
-        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-        if {$best eq "" || $distance < $best} {
-          set best $distance
-          set nearest $index
-        }
-      }
-      dict lappend assignment $nearest $pin
-    }
-    if {[dict size $assignment] < [llength $leaves]} {
-      puts "clock: round $round would leave a leaf buffer without registers, stopped"
-      break
-    }
-    set moved 0
-    dict for {index group} $assignment {
-      set net [[[lindex $leaves $index] findITerm Y] getNet]
-      foreach pin $group {
-        if {[$pin getNet] ne $net} {
-          $pin disconnect
-          $pin connect $net
-          incr moved
-        }
-      }
-    }
-
-    # Each leaf buffer to the centre of its registers
-    set worst 0
-    dict for {index group} $assignment {
-      set inst [lindex $leaves $index]
-      set x 0
-      set y 0
-      foreach pin $group {
-        lassign [pin_centre $pin] px py
-        incr x $px
-        incr y $py
-      }
-      set x [expr {$x / [llength $group] - [[$inst getMaster] getWidth] / 2}]
-      set y [expr {$y / [llength $group]}]
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      set worst [expr {max($worst, [leaf_span $group])}]
-    }
-    puts [format "clock: round %d, %d registers to another leaf, the widest leaf over %.1f um" $round $moved \
-      [expr {$worst / double($dbu)}]]
-    if {!$moved} break
-  }
+  puts [format "clock: %d registers to another leaf, the widest leaf over %.1f um" $moved [expr {$worst / double($dbu)}]]
 }
-recluster_leaves clkbuf_*_clk_link_regs 6
+recluster_leaves clkbuf_*_clk_link_regs
 
 # Leaf buffers amid their registers
 # The router treats a net that reaches register clock pins as a signal net, on M2 to M4.
