@@ -192,17 +192,37 @@ proc group_arrival {group insertion} {
   return [expr {[get_property $input arrival_max_rise] + $insertion}]
 }
 
-# A chain of count buffers ahead of the group's clock input, beside it
+# A chain of count buffers ahead of the group's clock input, in a row beside it
+# The nets between the buffers are clock nets, which the router keeps on M5 to M7. With
+# the 21 buffers ahead of the register tree stacked at one place, their vias overflowed
+# two gcells by 190 after the balance at global route (stopped), so each buffer of a
+# chain stands 2 um further along the row than the one it drives.
 proc delay_group {group count buffer} {
   lassign $group name input registers
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set box [[$block findITerm [get_full_name $input]] getBBox]
-  set xy [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set die [$block getDieArea]
+  set direction [expr {$x < ([$die xMin] + [$die xMax]) / 2.0 / $dbu ? 1 : -1}]
   dict incr ::clock_group_buffers $name $count
   for {set index 0} {$index < $count} {incr index} {
     insert_buffer -buffer_cell $buffer -net [get_nets -of_objects $input] -load_pins $input \
-      -location $xy -buffer_name "${name}_delay" -net_name "${name}_delay_net"
+      -location [list [expr {$x + 2.0 * $direction}] $y] -buffer_name "${name}_delay" -net_name "${name}_delay_net"
+  }
+
+  # The whole chain in order, the buffer that drives the input nearest to it
+  set pin $input
+  for {set step 1} {1} {incr step} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver eq ""} break
+    set cell [get_cells -of_objects $driver]
+    if {![string match "*${name}_delay*" [get_full_name $cell]]} break
+    set inst [$block findInst [get_full_name $cell]]
+    $inst setLocation [expr {round(($x + 2.0 * $step * $direction) * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
   }
 }
 
