@@ -187,7 +187,7 @@ SIGNOFF_OUT := build/signoff
 .PHONY: signoff signoff-build signoff-checks
 
 # The partition is signed off after its three ECO rounds, the top after its own ECO.
-# The top's flow starts from the partition's routed run (its views as cluster-route-7
+# The top's flow starts from the partition's routed run (its views as cluster-route-8
 # read them) beside the partition's ECO rounds; the top's ECO reads the signed partition's
 # views. Two branches then start from the signed partition: the top's ECO, and the
 # partition's update rounds; the top's update needs both. 'make -j 2' runs two branches

@@ -192,24 +192,33 @@ proc group_arrival {group insertion} {
   return [expr {[get_property $input arrival_max_rise] + $insertion}]
 }
 
-# A chain of count buffers ahead of the group's clock input, in a row beside it
+# A chain of count buffers ahead of the group's clock input, in a column beside it
 # The nets between the buffers are clock nets, which the router keeps on M5 to M7. With
 # the 21 buffers ahead of the register tree stacked at one place, their vias overflowed
-# two gcells by 190 after the balance at global route (stopped), so each buffer of a
-# chain stands 2 um further along the row than the one it drives.
+# two gcells by 190 after the balance at global route; in a row 2 um a buffer along the
+# channel, their links overflowed M6 by 415 (both stopped). In a column, one row a buffer
+# towards the middle of the channel, the links run on M5, which the tree hardly uses.
 proc delay_group {group count buffer} {
   lassign $group name input registers
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set box [[$block findITerm [get_full_name $input]] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  set die [$block getDieArea]
-  set direction [expr {$x < ([$die xMin] + [$die xMax]) / 2.0 / $dbu ? 1 : -1}]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set row [[[lindex [$block getRows] 0] getSite] getHeight]
+  set partition [[$block findInst u_port0] getBBox]
+  set core [$block getCoreArea]
+  if {2 * $y >= [$partition yMin] + [$partition yMax]} {
+    set middle [expr {([$partition yMax] + [$core yMax]) / 2}]
+  } else {
+    set middle [expr {([$core yMin] + [$partition yMin]) / 2}]
+  }
+  set direction [expr {$y < $middle ? 1 : -1}]
   dict incr ::clock_group_buffers $name $count
   for {set index 0} {$index < $count} {incr index} {
     insert_buffer -buffer_cell $buffer -net [get_nets -of_objects $input] -load_pins $input \
-      -location [list [expr {$x + 2.0 * $direction}] $y] -buffer_name "${name}_delay" -net_name "${name}_delay_net"
+      -location [list [expr {$x / double($dbu)}] [expr {($y + $row * $direction) / double($dbu)}]] \
+      -buffer_name "${name}_delay" -net_name "${name}_delay_net"
   }
 
   # The whole chain in order, the buffer that drives the input nearest to it
@@ -220,7 +229,7 @@ proc delay_group {group count buffer} {
     set cell [get_cells -of_objects $driver]
     if {![string match "*${name}_delay*" [get_full_name $cell]]} break
     set inst [$block findInst [get_full_name $cell]]
-    $inst setLocation [expr {round(($x + 2.0 * $step * $direction) * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y + $step * $row * $direction}]
     $inst setPlacementStatus PLACED
     set pin [get_pins -of_objects $cell -filter "direction == input"]
   }

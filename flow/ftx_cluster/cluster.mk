@@ -7,11 +7,11 @@ PORT_RESULTS ?= $(PORT_WORK)/results/asap7/ftx_port/base
 
 # Six threads beside the partition's eight, and for each step of a run of record the count
 # it ran at, since a run repeats exactly only at the same count: the flow as
-# cluster-route-7 (8), the ECO as cluster-eco-4 (4)
+# cluster-route-8 (8), the ECO as cluster-eco-5 (8)
 CLUSTER_THREADS := 6
 CLUSTER_STEP_THREADS = $(CLUSTER_THREADS)
 CLUSTER_FLOW_THREADS := 8
-CLUSTER_ECO_THREADS := 4
+CLUSTER_ECO_THREADS := 8
 cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-route cluster-drt cluster-final \
   cluster-net-names: CLUSTER_STEP_THREADS = $(CLUSTER_FLOW_THREADS)
 cluster-eco: CLUSTER_STEP_THREADS = $(CLUSTER_ECO_THREADS)
@@ -76,7 +76,7 @@ cluster-views: $(PORT_VIEW_FILES)
 	if [ -f $(PORT_VIEW_RESULTS)/6_final.gds ]; then cp -p $(PORT_VIEW_RESULTS)/6_final.gds $(CLUSTER_VIEWS)/ftx_port.gds; fi
 	ls -l $(CLUSTER_VIEWS)
 
-# The top's flow ran (cluster-route-7) on the views of the partition's routed run ahead of
+# The top's flow ran (cluster-route-8) on the views of the partition's routed run ahead of
 # its ECO rounds (port-route-4, variant base), and only its ECO on the signed partition's:
 # a copy of its own, so that the partition's rounds and the top's flow can run side by side.
 CLUSTER_ROUTE_PORT_VARIANT := base
@@ -120,11 +120,11 @@ cluster-final: | $(CLUSTER_VIEW_FILES) $(CLUSTER_VIEWS)/ftx_port.gds
 # Timing, slew and routing ECO on the routed top against the partition views of the
 # top's copy, a flow variant of its own (flow/lib/eco.tcl), then the flow's fill, final
 # report and merged GDS
-# The top's edits (flow/ftx_cluster/eco_top.tcl: clock leaves, the south east registers'
-# delay, delay cells), then slew and setup repair to a 5 ps margin. New cells beside a
-# pin that has lost its access points move away. Every net of an instance on a changed
-# net is routed again, and the nets of the pins that earlier attempts stopped on
-# (eco_reroute_pins.txt).
+# The top's edits (flow/ftx_cluster/eco_top.tcl: the south east registers' delay, smaller
+# delay cells near setup misses, delay cells at hold misses), then slew and setup repair
+# to a 5 ps margin. New cells beside a pin that has lost its access points move away.
+# Every net of an instance on a changed net is routed again, and the nets of the pins
+# that earlier attempts stopped on (eco_reroute_pins.txt).
 # CLUSTER_ECO_FROM names the routed variant it starts from, CLUSTER_ECO_VARIANT its own.
 CLUSTER_ECO_FROM ?= base
 CLUSTER_ECO_VARIANT ?= eco
