@@ -25,7 +25,15 @@ report_partition_clocks
 # Timing repair once more on the moved clock
 repair_timing_helper
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_clock_grt.rpt
+
+# The incremental route keeps the first route's nets where it can, and once left a single
+# gcell over by one among the DLP registers at the south channel's east end, where a
+# first route with 30 rounds had ended with none. Such a miss is routed again from the
+# start; that route must end without overflow.
+if {[catch {global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_clock_grt.rpt} message]} {
+  puts "clock_grt: the incremental route ended with overflow ($message), routed again from the start"
+  global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_post_clock_grt.rpt
+}
 check_placement -verbose
 estimate_parasitics -global_routing
 report_tns
