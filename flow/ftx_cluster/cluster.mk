@@ -137,6 +137,7 @@ cluster-eco: | $(CLUSTER_VIEW_FILES) $(CLUSTER_VIEWS)/ftx_port.gds
 	  ECO_DRC_REPORT=$(CLUSTER_WORK)/reports/asap7/ftx_cluster/$(CLUSTER_ECO_FROM)/5_route_drc.rpt \
 	  ECO_GRT_TCL=$(PROJECT)/flow/ftx_cluster/global_route.tcl \
 	  ECO_PRE_TCL=$(PROJECT)/flow/ftx_cluster/eco_top.tcl ECO_REPAIRS='$(CLUSTER_ECO_REPAIRS)' \
+	  ECO_SDC=$(PROJECT)/flow/ftx_cluster/flow.sdc \
 	  ECO_SETUP_SLACK_MARGIN=$(CLUSTER_ECO_SETUP_SLACK_MARGIN) \
 	  ECO_REROUTE_INSTANCES=1 ECO_REROUTE_PINS=$(PROJECT)/flow/ftx_cluster/eco_reroute_pins.txt ECO_PIN_ACCESS=1 \
 	  ECO_REPEATER_DONT_USE='HB*'
@@ -171,8 +172,10 @@ cluster-image: cluster-place
 	OMP_NUM_THREADS=$(CLUSTER_THREADS) IMAGE_DB=$(CLUSTER_RESULTS)/3_place.odb IMAGE_PNG=$(CLUSTER_WORK)/ftx_cluster_place.png \
 	  xvfb-run -a openroad -no_splash -threads $(CLUSTER_THREADS) -exit flow/lib/layout_image.tcl
 
-cluster-route-image: cluster-final
-	OMP_NUM_THREADS=$(CLUSTER_THREADS) IMAGE_DB=$(CLUSTER_RESULTS)/6_final.odb IMAGE_PNG=$(CLUSTER_WORK)/ftx_cluster_route.png \
+# The run of record's final database (CLUSTER_VARIANT)
+cluster-route-image:
+	OMP_NUM_THREADS=$(CLUSTER_THREADS) IMAGE_DB=$(CLUSTER_WORK)/results/asap7/ftx_cluster/$(CLUSTER_VARIANT)/6_final.odb \
+	  IMAGE_PNG=$(CLUSTER_WORK)/ftx_cluster_route.png \
 	  IMAGE_PIXELS=700 xvfb-run -a openroad -no_splash -threads $(CLUSTER_THREADS) -exit flow/lib/layout_image.tcl
 
 # Bump feed points for the sign-off configuration's [power] sources

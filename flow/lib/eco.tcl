@@ -12,6 +12,7 @@
 #                        a changed net is routed again as well (clock nets aside)
 # ECO_SPEF        optional: parasitics in place of the routed run's SPEF (a kit update
 #                 extracts its own in a session before this one)
+# ECO_SDC         optional: the level's own constraints in place of the routed run's SDC
 # ECO_FOOTPRINT   optional, geometry: a pin keeps its wires wherever its shapes and
 #                 place stay the same, and a cell its place where its shapes on every
 #                 layer stay; routing: the same with the cell's shapes on routing and cut
@@ -51,9 +52,6 @@ foreach file {6_final.odb 6_final.sdc 6_final.spef} {
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $base/6_final.odb
-read_sdc $base/6_final.sdc
-source $::env(SET_RC_TCL)
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Parasitics of the routed database
@@ -62,6 +60,26 @@ if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
   set spef $::env(ECO_SPEF)
 }
 puts "eco: parasitics from $spef"
+
+# Constraints
+# The routed run's SDC names, for each port budget, the reference register picked at its
+# tree stage. ECO_SDC gives the level's own constraints instead, read once the parasitics
+# are in, so that the reference is picked on this database at every corner: on
+# cluster-eco-5, which read the routed run's SDC, the flow's figures for the PHY credit
+# inputs were 20 to 40 ps off sign-off's, and delay cells went where sign-off saw no
+# hold miss.
+source $::env(SET_RC_TCL)
+if {[info exists ::env(ECO_SDC)] && $::env(ECO_SDC) ne ""} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(ECO_SDC)
+  puts "eco: constraints from $::env(ECO_SDC)"
+} else {
+  read_sdc $base/6_final.sdc
+}
+set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
