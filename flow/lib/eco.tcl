@@ -532,7 +532,13 @@ dict for {name pins} $after {
   }
 }
 puts "eco: $rerouted nets to route again, routing rule cleared on $rules_cleared routed nets"
-global_route -end_incremental
+# The incremental route has no rounds of its own against overflow. With 1,764 cells
+# legalized and every net to route again, cluster-eco-6's first attempt stopped there
+# (GRT-0232); such a stop is routed again from the start with the flow's 30 rounds.
+if {[catch {global_route -end_incremental} message]} {
+  puts "eco: the incremental global route stopped ($message), routed again from the start"
+  global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+}
 # Nets that had wires at the start and have none now, whether the ECO took them off or the
 # incremental global route did
 set unrouted 0
