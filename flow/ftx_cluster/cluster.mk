@@ -130,6 +130,11 @@ CLUSTER_ECO_FROM ?= base
 CLUSTER_ECO_VARIANT ?= eco
 CLUSTER_ECO_RESULTS = $(CLUSTER_WORK)/results/asap7/ftx_cluster/$(CLUSTER_ECO_VARIANT)
 CLUSTER_ECO_REPAIRS ?= design setup
+# CLUSTER_ECO_SDC: the level's own constraints in place of the routed run's (ECO_SDC of
+# eco.tcl); CLUSTER_ECO_EAST_BUFFER=0 leaves out eco_top.tcl's buffer ahead of the south
+# east registers. The run of record (cluster-eco-5) ran with neither.
+CLUSTER_ECO_SDC ?=
+CLUSTER_ECO_EAST_BUFFER ?= 1
 CLUSTER_ECO_SETUP_SLACK_MARGIN ?= 5
 cluster-eco: | $(CLUSTER_VIEW_FILES) $(CLUSTER_VIEWS)/ftx_port.gds
 	$(CLUSTER_ORFS) FLOW_VARIANT=$(CLUSTER_ECO_VARIANT) run RUN_SCRIPT=$(PROJECT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco \
@@ -137,7 +142,7 @@ cluster-eco: | $(CLUSTER_VIEW_FILES) $(CLUSTER_VIEWS)/ftx_port.gds
 	  ECO_DRC_REPORT=$(CLUSTER_WORK)/reports/asap7/ftx_cluster/$(CLUSTER_ECO_FROM)/5_route_drc.rpt \
 	  ECO_GRT_TCL=$(PROJECT)/flow/ftx_cluster/global_route.tcl \
 	  ECO_PRE_TCL=$(PROJECT)/flow/ftx_cluster/eco_top.tcl ECO_REPAIRS='$(CLUSTER_ECO_REPAIRS)' \
-	  ECO_SDC=$(PROJECT)/flow/ftx_cluster/flow.sdc \
+	  ECO_SDC=$(CLUSTER_ECO_SDC) ECO_EAST_BUFFER=$(CLUSTER_ECO_EAST_BUFFER) \
 	  ECO_SETUP_SLACK_MARGIN=$(CLUSTER_ECO_SETUP_SLACK_MARGIN) \
 	  ECO_REROUTE_INSTANCES=1 ECO_REROUTE_PINS=$(PROJECT)/flow/ftx_cluster/eco_reroute_pins.txt ECO_PIN_ACCESS=1 \
 	  ECO_REPEATER_DONT_USE='HB*'
