@@ -460,6 +460,46 @@ what followed.
      - 0 (router)
      -
      - ``cluster_route.rst``
+   * - cluster-route-8 attempts on cluster-route-7's placement: long leaves cut by added buffers; balance chains stacked; in a row; in a column
+     - ftx_cluster
+     - global route (stopped each time)
+     -
+     -
+     -
+     - 517 (M6); 190 (two gcells); 415 (M6); 1 (one gcell)
+     -
+     -
+     - ``cluster_route.rst``
+   * - cluster-route-8: no tree builder chains, register tree leaves re-clustered, chains in columns
+     - ftx_cluster
+     - GDS (sign-off figures; LVS fails on the routed run's partition GDS)
+     - -82.6
+     - -857
+     - -11.9
+     - 0
+     - 0 (router)
+     -
+     - ``cluster_route.rst``
+   * - cluster-eco-5 on cluster-route-8
+     - ftx_cluster
+     - ECO, GDS (sign-off figures, DRC run alone); the top's run of record
+     - -37.2
+     - -168
+     - -9.7
+     - 0
+     - 0 (router)
+     -
+     - ``cluster_route.rst``
+   * - cluster-eco-6 on cluster-route-8: own constraints, no south east clock buffer, thinner trim (variant)
+     - ftx_cluster
+     - ECO, GDS (sign-off figures; first attempt stopped in global route)
+     - -41.1
+     - -189
+     - -12.5
+     - 0
+     - 0 (router)
+     -
+     - ``cluster_route.rst``
 
 Hold is at the fast corner from the clock tree on. The figures of clock-tree and
 global-route rows are the flow's own, with placement or global-route parasitics; the
@@ -565,3 +605,10 @@ build folder) the partition ran to its views in 1 h 26 min 41 s (router 37 minut
 sign-off without DRC, mutants and coverage in 16 minutes (-j 4), and the partition's
 first update round in 25 minutes (8 threads). From an empty folder to the top's signed
 ECO took 3 h 14 min of wall time with the two levels side by side.
+
+In the twelfth pass, on the same machine, the top's flow from its tree to GDS
+(cluster-route-8) took 45 min 39 s on 8 threads (tree 1 min 38 s, global route 10 min
+40 s, router 30 min 35 s, 9.2 GB), its ECO (cluster-eco-5) 38 minutes on 8 threads
+(11.2 GB; every net routed again), its sign-off without DRC, mutants and coverage 13
+minutes (-j 6) and its DRC check alone 4,419 s (-j 3). CI from a clean clone took 16
+minutes beside those runs.

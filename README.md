@@ -14,15 +14,16 @@ them) on port-eco-3, the third ECO round on its routed run port-route-4. Rebuilt
 empty build folder by the committed flow, the partition comes back with port-eco-3's
 figures to the last digit and SIGNOFF PASS (28 checks, `record` among them), now with its
 SRAMs and tap cells FIXED (`runs/port_route.rst`, Rebuild to the signed partition). The
-top is not signed off. Its run of record is cluster-eco-4 (variant `eco`), the top's ECO on its
-routed run cluster-route-7, with the partitions FIXED: DRC passes on the drawn windows,
-and without mutants and coverage (which CI runs on the frozen RTL) it passes 23 checks,
-the port register skew at every corner and hold at TT among them, and fails setup at SS
-(-58.2 ps, fabric inputs of slice 7, the east reset and two PHY credit inputs), hold at
-FF (-17.8 ps, PHY credit inputs) and at SS (-3.1 ps, inside two slices), clock slew at TT
-(86.3 ps on 25 pins) and the data slew of the two M7 crossings (374.5 ps)
-(`runs/cluster_route.rst`). What fails is listed with its figure in `signoff/pending`
-(details under Open items).
+top is not signed off. Its run of record is cluster-eco-5 (variant `eco`), the top's ECO on its
+routed run cluster-route-8, with the partitions FIXED and the top's clock tree built
+without the tree builder's latency chains: DRC passes on the drawn windows, and without
+mutants and coverage (which CI runs on the frozen RTL) it passes 23 checks, clock and
+data slew and hold at SS and TT among them, and fails setup at SS (-37.2 ps on 9
+endpoints: the DLP trunk into `u_port1` and seven PHY credit inputs), hold at FF
+(-9.7 ps on 9 endpoints: `phy_p2_credit` and eight paths inside slice 2) and port
+register skew at FF (45.8 ps against 45.45 ps, two south east registers)
+(`runs/cluster_route.rst`, Twelfth pass). What fails is listed with its figure in
+`signoff/pending` (details under Open items).
 
 The late kit update (xp33 cells banned, 15% more wire capacitance on M1 to M7) is taken
 as an ECO on the signed partition, now in six rounds: the sixth (port-update6, variant
@@ -31,13 +32,14 @@ meets setup and hold at every corner and mode (+0.5 ps and +0.6 ps), PHY output 
 included; its sign-off reads SIGNOFF OPEN with two open items, both on the pending list:
 the clock slew at TT on one pin (`phy_credit_q`, 68.1 ps against 60 ps) and the frozen
 logic comparison, which the tool cannot make across a kit change (`tool:` row). The
-top's update (cluster-update-3, on cluster-eco-4) routes clean with no xp33 cell and the
+top's update (cluster-update-3) ran on cluster-eco-4, the top's former run of record,
+and has not been run again on cluster-eco-5: it routes clean with no xp33 cell and the
 partitions FIXED and passes DRC, but misses setup, hold, clock and data slew
 (`runs/kit_update.rst`).
 
 ![ftx_cluster routed](runs/images/ftx_cluster_route.png)
 
-The routed cluster (run cluster-route-7), drawn by `flow/lib/layout_image.tcl`, which
+The routed cluster (run cluster-eco-5), drawn by `flow/lib/layout_image.tcl`, which
 at this scale shows the outlines, the partitions' supply straps and the pins: the eight
 partitions in a row, port 0 at the west; the fabric slices and the ACK/NAK trunk lie in
 the north channel, the PHY port buffers and the DLP trunk in the south channel. The
@@ -48,23 +50,23 @@ routed partition, with its four SRAMs in two stacks, is in
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_link | 909 ps | ftx_port (sign-off, extracted): setup and hold met at every corner and mode, worst setup +7.2 ps (SS) and hold +3.3 ps (FF), both on `phy_credit_q`. ftx_cluster (sign-off on port-eco-3's views): setup -58.2 ps func slow (295 endpoints: fabric inputs of slice 7, the east reset register into `u_east3`, the PHY credit inputs of ports 4 and 5), hold -17.8 ps func fast (16 endpoints, PHY credit inputs), -3.1 ps at SS (7 endpoints inside slices 4 and 0), met at TT | port-eco-3, cluster-eco-4 |
+| clk_link | 909 ps | ftx_port (sign-off, extracted): setup and hold met at every corner and mode, worst setup +7.2 ps (SS) and hold +3.3 ps (FF), both on `phy_credit_q`. ftx_cluster (sign-off on port-eco-3's views): setup -37.2 ps func slow (9 endpoints: the DLP trunk from `u_east1` into `u_port1`, one `ack_seq` bit, the PHY credit inputs of seven ports), hold -9.7 ps func fast (9 endpoints: `phy_p2_credit`, eight paths inside slice 2), met at SS and TT | port-eco-3, cluster-eco-5 |
 | flit rate, slowest port | at least 281.6 Gb/s | 281.63 Gb/s | bench-4, `test=workload` |
 | NAK to first replayed beat | at most 8 cycles | 7 from an open boundary, 14 at the worst phase | bench-4, `test=nak` |
 | cells per partition | about 22,000 (ceiling 44,000) | 32,221 routed, with 2,275 hold delay cells | port-eco-3 (`make targets`) |
-| cells at the top | about 13,000 (ceiling 26,000) | 38,705 placed (20,400 logic cells) | cluster-eco-4 (sign-off `size`, `placement`) |
-| whole cluster | about 190,000 placed cells | 296,505 leaf cells in the flat netlist (each partition copy counted) | port-eco-3, cluster-eco-4 (`make targets`) |
-| SLVT share | at most 35% of cells | 25.4% partition, 23.0% top, 25.1% whole cluster | port-eco-3, cluster-eco-4 (`make targets`) |
+| cells at the top | about 13,000 (ceiling 26,000) | 37,853 placed (20,400 logic cells) | cluster-eco-5 (sign-off `size`, `placement`) |
+| whole cluster | about 190,000 placed cells | 295,653 leaf cells in the flat netlist (each partition copy counted) | port-eco-3, cluster-eco-5 (`make targets`) |
+| SLVT share | at most 35% of cells | 25.4% partition, 22.2% top, 25.0% whole cluster | port-eco-3, cluster-eco-5 (`make targets`) |
 | partition utilization | 52% at start | 51.7% at start, 56% routed | port-route-4 |
-| outline | about 2.5:1, long edge south | 681.102 x 268.380 um (2.54:1); partition 80.352 x 245.700 um | cluster-eco-4 (`make targets`) |
-| top channels | at most 12 um | north 11.88 um, south 10.80 um, gaps 4.32 um | cluster-eco-4 (`make targets`) |
-| clock arrival at port registers | partition clock pins within 35 ps of their mean; port registers within 105 ps of the flat mean | pass: partition pins within 19.1 ps, the partitions' port registers within 30.9 ps and the top's within 75.1 ps of the flat mean (862.5 ps, slow corner) | port-eco-3, cluster-eco-4 (`make targets`) |
-| scan | four chains per partition, two `clk_link` and one `clk_apb` chain at the top | 1,578/1,579/1,579/1,579 per partition, every SRAM chip enable low through the shift; top chains shift; all on the routed databases | port-eco-3, cluster-eco-4 (`make checks`) |
+| outline | about 2.5:1, long edge south | 681.102 x 268.380 um (2.54:1); partition 80.352 x 245.700 um | cluster-eco-5 (`make targets`) |
+| top channels | at most 12 um | north 11.88 um, south 10.80 um, gaps 4.32 um | cluster-eco-5 (`make targets`) |
+| clock arrival at port registers | partition clock pins within 35 ps of their mean; port registers within 105 ps of the flat mean | pass: partition pins within 14.6 ps, the partitions' port registers within 26.1 ps and the top's within 98.8 ps of the flat mean (708.1 ps, slow corner) | port-eco-3, cluster-eco-5 (`make targets`) |
+| scan | four chains per partition, two `clk_link` and one `clk_apb` chain at the top | 1,578/1,579/1,579/1,579 per partition, every SRAM chip enable low through the shift; top chains shift; all on the routed databases | port-eco-3, cluster-eco-5 (`make checks`) |
 | mutants | 85% of 30, 70% of 20 in control | pass at both levels (sign-off `mutants`) | port-route-4 sign-off, CI function run of the top |
 | coverage | 90% of lines and branches | pass at both levels (sign-off `coverage`) | port-route-4 sign-off, CI function run of the top |
 | no unknown control output after reset | four-state run | none unknown | `make xcheck` |
-| sign-off | SIGNOFF PASS at both levels | ftx_port: SIGNOFF PASS, 27 checks (routing, DRC on the drawn windows, LVS, IR drop 0.31%, slack and clocks at every corner and mode, equiv, gatesim, crossings, coverage, mutants among them). ftx_cluster (cluster-eco-4; mutants and coverage left out, DRC in a run of its own): 23 checks pass (LVS, routing, gatesim, equiv, crossings, macros, bench, goals, levels, IR drop 1.26%, port register skew at every corner among them) and DRC passes on the drawn windows; slack, clocks (clock slew at TT) and electrical (slew of the two M7 crossings) are open, rows in `signoff/pending` | port-eco-3 (`signoff run --record`), cluster-eco-4 (`runs/cluster_route.rst`) |
-| late kit update | no xp33 instance at any level, every target met, netlists equivalent to the frozen RTL, outlines, pins and macros unchanged | ftx_port (port-update6): no xp33 instance, SRAMs, tap cells, die and pins as signed off and FIXED (`make eco-update-port`, sign-off `frozen` pins, pin order, outline), equivalent to the frozen RTL resynthesized with the updated kit (`equiv`) and to the RTL (`rtl`), setup +0.5 ps and hold +0.6 ps over every corner and mode, port register skew 35.8 ps, DRC, LVS, IR drop, mutants and coverage pass; one clock pin over the slew limit at TT (68.1 ps) and the frozen logic comparison (`tool:`) open (SIGNOFF OPEN, 26 passed); 7,854 cells resized, 742 added, 0 removed. ftx_cluster (cluster-update-3, on cluster-eco-4): no xp33 instance, partitions and taps FIXED in place, 5,329 cells resized and 523 added, routed clean, DRC passes (run alone); its sign-off fails setup by 67.1 ps (mutants and coverage pass in a run of their own) (fabric inputs), hold by 53.6 ps at FF and 33.8 ps at TT (PHY credit inputs), port register skew at SS by 1.7 ps, clock slew at TT (90.8 ps) and data slew (22 pins) | port-update6 (`signoff run signoff/ftx_port_update.toml --record`), cluster-update-3 (`runs/kit_update.rst`) |
+| sign-off | SIGNOFF PASS at both levels | ftx_port: SIGNOFF PASS, 27 checks (routing, DRC on the drawn windows, LVS, IR drop 0.31%, slack and clocks at every corner and mode, equiv, gatesim, crossings, coverage, mutants among them). ftx_cluster (cluster-eco-5; mutants and coverage left out, DRC in a run of its own): 23 checks pass (LVS, routing, gatesim, equiv, crossings, macros, bench, goals, levels, IR drop 1.27% among them), clock slew and data slew pass at every corner, and DRC passes on the drawn windows; slack (setup at SS, hold at FF) and clocks (port register skew at FF by 0.4 ps) are open, rows in `signoff/pending` | port-eco-3 (`signoff run --record`), cluster-eco-5 (`signoff run --record`, `runs/cluster_route.rst`) |
+| late kit update | no xp33 instance at any level, every target met, netlists equivalent to the frozen RTL, outlines, pins and macros unchanged | ftx_port (port-update6): no xp33 instance, SRAMs, tap cells, die and pins as signed off and FIXED (`make eco-update-port`, sign-off `frozen` pins, pin order, outline), equivalent to the frozen RTL resynthesized with the updated kit (`equiv`) and to the RTL (`rtl`), setup +0.5 ps and hold +0.6 ps over every corner and mode, port register skew 35.8 ps, DRC, LVS, IR drop, mutants and coverage pass; one clock pin over the slew limit at TT (68.1 ps) and the frozen logic comparison (`tool:`) open (SIGNOFF OPEN, 26 passed); 7,854 cells resized, 742 added, 0 removed. ftx_cluster (cluster-update-3, on cluster-eco-4, the former run of record; not run again on cluster-eco-5): no xp33 instance, partitions and taps FIXED in place, 5,329 cells resized and 523 added, routed clean, DRC passes (run alone); its sign-off fails setup by 67.1 ps (mutants and coverage pass in a run of their own) (fabric inputs), hold by 53.6 ps at FF and 33.8 ps at TT (PHY credit inputs), port register skew at SS by 1.7 ps, clock slew at TT (90.8 ps) and data slew (22 pins) | port-update6 (`signoff run signoff/ftx_port_update.toml --record`), cluster-update-3 (`runs/kit_update.rst`) |
 
 The runs and their records are in `runs/` (table in `runs/README.rst`). What is not met
 yet stands in `signoff/pending`, a row each with its figure.
@@ -101,7 +103,7 @@ Other targets:
 | `make port-place`, `port-cts`, `port-route`, `port-final`, `port-views` | the partition stage by stage, and its LEF and one Liberty view per corner |
 | `make cluster-place`, `cluster-cts`, `cluster-grt`, `cluster-drt`, `cluster-final` | the top stage by stage, on its copy of the partition views (`make cluster-views`; `PORT_VIEW_STAGE=4_cts` with its own `PORT_VIEWS` writes interim views from the partition's tree) |
 | `make port-eco`, `port-eco2`, `port-eco3` | the partition's three ECO rounds on its routed database (variants `eco`, `eco2`, `eco3`; edits in `flow/ftx_port/eco_*.tcl`), each a reroute of the changed nets, fill, final report and GDS; `eco3` is the signed-off partition (`PORT_VARIANT`) |
-| `make cluster-eco` | the top's ECO on its routed database (variant `eco`, cluster-eco-4, the top's run of record, `CLUSTER_VARIANT`) |
+| `make cluster-eco` | the top's ECO on its routed database (variant `eco`, cluster-eco-5, the top's run of record, `CLUSTER_VARIANT`) |
 | `make kit-update` | the late kit update derived from the installed kit (`eco/kit_update/derive_kit.py`) into `build/kit_update` |
 | `make port-update` to `port-update6`, `port-update-synth`, `port-update-views` | the partition's kit-update ECO rounds on port-eco-3 (variants `update` to `update6`; `update6` is the variant of record), the frozen RTL synthesized with the updated kit, and the updated views for the top (`PORT_UPDATE_VARIANT`, `update6`) |
 | `make cluster-update`, `cluster-update-synth` | the top's kit-update ECO on its ECO run (`CLUSTER_UPDATE_BASE`, `eco`), and its RTL synthesized with the updated kit |
@@ -136,50 +138,59 @@ Each failing sign-off item has its row in `signoff/pending`. Beyond those:
   figures exactly, and on the second of them the top's ECO gave cluster-eco-4's, signed
   with the same figures by version 1.6d of the sign-off command
   (`runs/port_route.rst`, Rebuild to the signed partition; `runs/cluster_route.rst`,
-  Eleventh pass). `make signoff` has still not run whole in one piece (see
-  `runs/README.rst`, Time and memory of a full build).
+  Eleventh pass). The top's present runs of record, cluster-route-8 and cluster-eco-5,
+  ran in that build folder from cluster-route-7's placement (which a run from synthesis
+  gives again exactly) and have not yet been rebuilt from an empty one. `make signoff`
+  has still not run whole in one piece (see `runs/README.rst`, Time and memory of a full
+  build).
 - The partition signs off with thin margins: port register skew at FF 45.31 ps against
   45.45 ps (`ack_nak_q` the latest), hold at FF +3.3 ps and setup at SS +7.2 ps on
   `phy_credit_q`. Its clock fix (a repeater and eleven SLVT clock buffers) and its last
   delay cells came in three ECO rounds on the routed database (`make port-eco`,
   `port-eco2`, `port-eco3`), which name the nets and cells of port-route-4; a rebuild
   that changes those names stops with an error in the round that names them.
-- The top (cluster-eco-4, the run of record): setup at SS -58.2 ps on fabric inputs
-  (slice 7 worst), the east reset register and two PHY credit inputs; hold at FF
-  -17.8 ps on the PHY credit inputs into the partitions' `phy_credit` pins, whose setup
-  at SS (5 to 20 ps) is too short for a delay cell (read path by path on the rebuilt
-  cluster-route-7, the 5% derates on 400 to 800 ps of clock path that the top's
-  registers and the partitions do not share cost 44 ps of the hold check and 76 ps of the
-  setup check: `runs/cluster_route.rst`, The PHY credit window); hold at SS -3.1 ps inside slices 4
-  and 0; clock slew at TT 86.3 ps on 25 pins (leaves of the ungated register tree along
-  the north channel).
+- The top (cluster-eco-5, the run of record): setup at SS -37.2 ps on the DLP trunk from
+  the south east registers into `u_port1` and on the PHY credit inputs of seven ports;
+  hold at FF -9.7 ps on `phy_p2_credit` and eight paths inside slice 2; port register
+  skew at FF 45.8 ps on two south east registers, which the ECO's BUFx4 ahead of their
+  clock buffer makes late on this tree. The PHY credit inputs are a window problem:
+  setup at SS and hold at FF sum to between -11.8 and +7.5 ps across the eight ports,
+  since sign-off times them against the reference register with no reconvergence
+  credit, so the 5% derates fall on both whole clock paths (about 56 ps at SS and 37 ps
+  at FF), and the partition pin's hold time at FF is 150 ps. Where the sum is negative
+  no delay at the top closes both checks (`runs/cluster_route.rst`, The PHY credit
+  window).
+- A variant of the ECO (cluster-eco-6) read the level's own constraints on the routed
+  parasitics (`CLUSTER_ECO_SDC`), so that its figures for the PHY credit inputs match
+  sign-off's, and left the BUFx4 out: port register skew then passes (35.4 ps), but with
+  delay cells trimmed down to 10 ps of hold on the routed run's parasitics 138 hold
+  misses appeared after the full reroute (-12.5 ps at FF), and setup read -41.1 ps; it
+  is not the run of record, and its DRC check was stopped unfinished. A third variant
+  with the level's own constraints and no BUFx4 but cluster-eco-5's trim and margins is
+  the next step (`runs/cluster_route.rst`, Twelfth pass).
 - Every signal and clock that crosses the partition row runs about 247 um on M7 without
-  a repeater; in cluster-eco-4 two pins read 374.5 ps of slew against 320 ps. A repeater
-  halfway needs rows in the gaps between the partitions, which the floorplan keeps free;
-  a wider wire breaks the kit's rule that a via be as wide as its wire.
-- The top's tree takes 601.1 ps to the partitions' clock pins at the slow corner
-  (`make targets` on cluster-eco-4; registers at 862.5 ps on average), against the 160 ps
-  of top insertion that the OCV share of the budget assumed. Most of it is delay
-  buffers: the tree builder's own latency chains (88) and the project's balance (217),
-  each on a branch of its own, so that the top's registers and the partitions' pins
-  share only the root buffer. Variant clk2 (`CLUSTER_CTS_DELAY_CHAINS=remove`, off by
-  default) takes the tree builder's chains out after the tree: at sign-off, without an
-  ECO, setup at SS came from cluster-route-7's -58.4 ps to -31.1 ps and port register
-  skew passes, but hold inside slice 2 got worse (-21.2 ps at FF), since each of a
-  slice's clock gates now has a chain of its own (`runs/cluster_route.rst`, The tree
-  builder without its latency chains). The top's ECO on it (variant clk2eco) reads
-  setup -19.1 ps at SS (DLP inputs), hold -11.6 ps at FF on four PHY credit inputs,
-  hold at TT and SS met, every data slew met and clock slew at TT 84.4 ps on 24 pins:
-  better than cluster-eco-4 in every failing item, but not yet the run of record (its
-  steps ran at other thread counts than the Makefile pins, and its DRC check has not
-  run). A balance that puts the delay common to several groups ahead of their shared
-  branch is the next step there.
-- Flat timing across the hierarchy (`make flat-timing`, port-eco-3 and cluster-eco-4):
-  setup -135.4 ps (func, slow) from the top's port reset register `rst_port_n` into
-  `u_port7/port_rst_n`; hold -29.9 ps (func, slow, `fab_p1_data[221]` into slice 1) and
-  -34.8 ps (func, fast, `phy_p2_credit` into `u_port2/phy_credit_q`), -22.4 and -12.6 ps
-  in shift; hold inside the partition copies +8.0 ps at the fast corner. Timed through
-  the partitions' Liberty, the top reads none of these paths as that far off.
+  a repeater. In cluster-eco-5 their slew passes (in cluster-eco-4 two pins read
+  374.5 ps against 320 ps); a repeater halfway would need rows in the gaps between the
+  partitions, which the floorplan keeps free, and a wider wire breaks the kit's rule that
+  a via be as wide as its wire.
+- The top's tree now takes 447.2 ps to the partitions' clock pins at the slow corner
+  (`make targets` on cluster-eco-5; registers at 708.1 ps on average), against 601.1 ps
+  in cluster-eco-4 and the 160 ps of top insertion that the OCV share of the budget
+  assumed. The tree builder's latency chains are taken out after the tree
+  (`CLUSTER_CTS_DELAY_CHAINS=remove`, now the default); the project's balance brings
+  every group to the partitions, each through a chain of BUFx4 of its own (425 at the
+  tree, 32 at global route), so the top's registers and the partitions still share only
+  the first buffers of the tree. The partitions set that target: their own insertion is
+  about 360 ps at SS, and the distance from the clock pin to the farthest partition adds
+  about 340 ps.
+- Flat timing across the hierarchy (`make flat-timing`, port-eco-3 and cluster-eco-5):
+  setup -170.3 ps (func, slow) from `u_east1.dlp[17]` into `u_port1/dlp_q[17]` inside the
+  partition, where sign-off, through the partition's Liberty view, reads -37.2 ps at its
+  pin; hold -22.5 ps (func, slow, `fab_p5_data` into slice 5) and -25.3 ps (func, fast,
+  `phy_p0_credit` into `u_port0/phy_credit_q`), -22.5 and -4.2 ps in shift; hold inside
+  the partition copies +8.0 ps at the fast corner. Timed through the partitions'
+  Liberty, the top reads none of these paths as that far off; the gap on the DLP trunk
+  was not traced.
 - The late kit update is not signed off at either level.
   - Partition (port-update6, the sixth round): setup and hold met at every corner and
     mode, but `phy_credit_q`'s clock pin reads 68.1 ps of slew at TT (60 ps limit): the
