@@ -17,8 +17,8 @@ SRAMs and tap cells FIXED (`runs/port_route.rst`, Rebuild to the signed partitio
 top is not signed off. Its run of record is cluster-eco-5 (variant `eco`), the top's ECO on its
 routed run cluster-route-8, with the partitions FIXED and the top's clock tree built
 without the tree builder's latency chains: DRC passes on the drawn windows, and without
-mutants and coverage (which CI runs on the frozen RTL) it passes 23 checks, clock and
-data slew and hold at SS and TT among them, and fails setup at SS (-37.2 ps on 9
+mutants and coverage (which CI runs on the frozen RTL) it passes 25 checks, `record`,
+clock and data slew and hold at SS and TT among them, and leaves open setup at SS (-37.2 ps on 9
 endpoints: the DLP trunk into `u_port1` and seven PHY credit inputs), hold at FF
 (-9.7 ps on 9 endpoints: `phy_p2_credit` and eight paths inside slice 2) and port
 register skew at FF (45.8 ps against 45.45 ps, two south east registers)
@@ -65,7 +65,7 @@ routed partition, with its four SRAMs in two stacks, is in
 | mutants | 85% of 30, 70% of 20 in control | pass at both levels (sign-off `mutants`) | port-route-4 sign-off, CI function run of the top |
 | coverage | 90% of lines and branches | pass at both levels (sign-off `coverage`) | port-route-4 sign-off, CI function run of the top |
 | no unknown control output after reset | four-state run | none unknown | `make xcheck` |
-| sign-off | SIGNOFF PASS at both levels | ftx_port: SIGNOFF PASS, 27 checks (routing, DRC on the drawn windows, LVS, IR drop 0.31%, slack and clocks at every corner and mode, equiv, gatesim, crossings, coverage, mutants among them). ftx_cluster (cluster-eco-5; mutants and coverage left out, DRC in a run of its own): 23 checks pass (LVS, routing, gatesim, equiv, crossings, macros, bench, goals, levels, IR drop 1.27% among them), clock slew and data slew pass at every corner, and DRC passes on the drawn windows; slack (setup at SS, hold at FF) and clocks (port register skew at FF by 0.4 ps) are open, rows in `signoff/pending` | port-eco-3 (`signoff run --record`), cluster-eco-5 (`signoff run --record`, `runs/cluster_route.rst`) |
+| sign-off | SIGNOFF PASS at both levels | ftx_port: SIGNOFF PASS, 27 checks (routing, DRC on the drawn windows, LVS, IR drop 0.31%, slack and clocks at every corner and mode, equiv, gatesim, crossings, coverage, mutants among them). ftx_cluster (cluster-eco-5; mutants and coverage left out, DRC in a run of its own): SIGNOFF PARTIAL, 25 checks pass (LVS, routing, gatesim, equiv, crossings, macros, bench, goals, levels, record, IR drop 1.27% among them), clock slew and data slew pass at every corner, and DRC passes on the drawn windows; slack (setup at SS, hold at FF) and clocks (port register skew at FF by 0.4 ps) are open, rows in `signoff/pending` | port-eco-3 (`signoff run --record`), cluster-eco-5 (`signoff run --record`, `runs/cluster_route.rst`) |
 | late kit update | no xp33 instance at any level, every target met, netlists equivalent to the frozen RTL, outlines, pins and macros unchanged | ftx_port (port-update6): no xp33 instance, SRAMs, tap cells, die and pins as signed off and FIXED (`make eco-update-port`, sign-off `frozen` pins, pin order, outline), equivalent to the frozen RTL resynthesized with the updated kit (`equiv`) and to the RTL (`rtl`), setup +0.5 ps and hold +0.6 ps over every corner and mode, port register skew 35.8 ps, DRC, LVS, IR drop, mutants and coverage pass; one clock pin over the slew limit at TT (68.1 ps) and the frozen logic comparison (`tool:`) open (SIGNOFF OPEN, 26 passed); 7,854 cells resized, 742 added, 0 removed. ftx_cluster (cluster-update-3, on cluster-eco-4, the former run of record; not run again on cluster-eco-5): no xp33 instance, partitions and taps FIXED in place, 5,329 cells resized and 523 added, routed clean, DRC passes (run alone); its sign-off fails setup by 67.1 ps (mutants and coverage pass in a run of their own) (fabric inputs), hold by 53.6 ps at FF and 33.8 ps at TT (PHY credit inputs), port register skew at SS by 1.7 ps, clock slew at TT (90.8 ps) and data slew (22 pins) | port-update6 (`signoff run signoff/ftx_port_update.toml --record`), cluster-update-3 (`runs/kit_update.rst`) |
 
 The runs and their records are in `runs/` (table in `runs/README.rst`). What is not met
