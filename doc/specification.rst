@@ -744,6 +744,13 @@ brings the top's registers to the mean arrival that every port budget counts fro
 groups are measured again after global routing, whose parasitics know each clock wire's
 layers, and early groups get more delay there.
 
+The tree builder's own latency chains are taken out once the tree is built, so that a
+group's delay is the balance's alone: a chain of BUFx4 ahead of the group, standing in a
+column beside its input, one row a buffer. The ungated registers along the north channel
+are then cut into the narrowest runs that the tree's eight leaf buffers can cover (about
+30 um), and each leaf buffer stands at the centre of its run, which keeps their clock
+slew at TT under 60 ps.
+
 The south channel's east registers are the only clocked cells south of the partitions.
 Their buffer is fed by a strong buffer of its own in the north channel, straight above
 them, and that one net crosses the partition row. Every net that crosses the row runs on
