@@ -500,6 +500,16 @@ what followed.
      - 0 (router)
      -
      - ``cluster_route.rst``
+   * - cluster-eco-7 on cluster-route-8: own constraints, no south east clock buffer, cluster-eco-5's trim (variant)
+     - ftx_cluster
+     - ECO, GDS (sign-off figures, DRC not run)
+     - -86.1
+     - -373
+     - -5.0
+     - 0
+     - 0 (router)
+     -
+     - ``cluster_route.rst``
 
 Hold is at the fast corner from the clock tree on. The figures of clock-tree and
 global-route rows are the flow's own, with placement or global-route parasitics; the

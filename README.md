@@ -166,8 +166,11 @@ Each failing sign-off item has its row in `signoff/pending`. Beyond those:
   delay cells trimmed down to 10 ps of hold on the routed run's parasitics 138 hold
   misses appeared after the full reroute (-12.5 ps at FF), and setup read -41.1 ps; it
   is not the run of record, and its DRC check was stopped unfinished. A third variant
-  with the level's own constraints and no BUFx4 but cluster-eco-5's trim and margins is
-  the next step (`runs/cluster_route.rst`, Twelfth pass).
+  (cluster-eco-7) with the level's own constraints, no BUFx4 and cluster-eco-5's trim
+  reads hold -5.0 ps at FF and passes port skew, but setup -86.1 ps on the DLP trunk into
+  `u_port1`: both variants resized 1,400 to 1,700 cells in the trim, which stopped the
+  incremental global route, and the route from the start lost that trunk. Trimming only
+  on paths that miss setup is the next step (`runs/cluster_route.rst`, Twelfth pass).
 - Every signal and clock that crosses the partition row runs about 247 um on M7 without
   a repeater. In cluster-eco-5 their slew passes (in cluster-eco-4 two pins read
   374.5 ps against 320 ps); a repeater halfway would need rows in the gaps between the
