@@ -168,8 +168,9 @@ Each failing sign-off item has its row in `signoff/pending`. Beyond those:
   is not the run of record, and its DRC check was stopped unfinished. A third variant
   (cluster-eco-7) with the level's own constraints, no BUFx4 and cluster-eco-5's trim
   reads hold -5.0 ps at FF and passes port skew, but setup -86.1 ps on the DLP trunk into
-  `u_port1`: both variants resized 1,400 to 1,700 cells in the trim, which stopped the
-  incremental global route, and the route from the start lost that trunk. Trimming only
+  `u_port1`: in both variants the trim resized 1,400 to 1,700 cells, the incremental
+  global route then stopped, and after the route from the start that trunk read worse
+  than in cluster-eco-5 (-37.2 ps). Trimming only
   on paths that miss setup is the next step (`runs/cluster_route.rst`, Twelfth pass).
 - Every signal and clock that crosses the partition row runs about 247 um on M7 without
   a repeater. In cluster-eco-5 their slew passes (in cluster-eco-4 two pins read
