@@ -119,8 +119,9 @@ to DW6 has ``eop = 2'b11``, ``eop_dw = {3'd6, 3'd2}``, ``sop = 2'b01`` and
 ``sop_dw[2:0] = 3'd3``, and its DW7 is a gap.
 
 The port packs the TLP DWs in the order received, without the gaps, into the TLP
-area of successive flits, and a TLP may straddle flits. When the packer finds no beat
-waiting while it is outside a TLP, it closes the current flit with zero DWs. How long
+area of successive flits, and a TLP may straddle flits. When the packer finds no TLP
+DW waiting (no beat, or only beats without TLP DWs) while it is outside a TLP, it
+closes the current flit with zero DWs. How long
 the fabric must pause for that to happen is free. A pause inside a TLP only delays
 the flit, and NOP flits go out meanwhile.
 

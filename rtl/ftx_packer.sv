@@ -219,9 +219,16 @@ module ftx_packer
   assign fifo_pop = fifo_valid & (~beat_valid | accept);
 
   // Close
+  // Outside a TLP the flit closes when no TLP DW waits: a beat without one, in the beat
+  // register or at the FIFO head, counts as no beat. Such a beat is still taken, and its
+  // accept leaves the fill state as it is, so the close wins over it.
+  logic beat_has_dw;
+  logic head_has_dw;
   logic close;
 
-  assign close = ~beat_valid & ~fifo_valid & ~in_tlp & (room != 6'd59) & ~side_full;
+  assign beat_has_dw = beat_valid & (beat_count != 4'd0);
+  assign head_has_dw = fifo_valid & (|head_dw_valid);
+  assign close = ~beat_has_dw & ~head_has_dw & ~in_tlp & (room != 6'd59) & ~side_full;
 
   // Ring and side write enables
   logic       ring_write [3][8];
@@ -348,6 +355,13 @@ module ftx_packer
       tail_register <= '0;
       tail_lane <= '0;
       next_register <= 2'd1;
+    end else if (close) begin
+      room <= 6'd59;
+      to_side <= 4'd9;
+      to_end <= 4'd9;
+      tail_register <= close_register;
+      tail_lane <= '0;
+      next_register <= increment_register(close_register);
     end else if (accept) begin
       room <= accept_room;
       to_side <= accept_to_side;
@@ -357,13 +371,6 @@ module ftx_packer
       if (reach_end) begin
         next_register <= increment_register(next_register);
       end
-    end else if (close) begin
-      room <= 6'd59;
-      to_side <= 4'd9;
-      to_end <= 4'd9;
-      tail_register <= close_register;
-      tail_lane <= '0;
-      next_register <= increment_register(close_register);
     end
   end
 
@@ -374,7 +381,7 @@ module ftx_packer
 
   assign accept_used = ring_used + 5'(ring_count);
   assign close_used = ring_used + 5'(close_count);
-  assign filled_used = accept ? accept_used : (close ? close_used : ring_used);
+  assign filled_used = close ? close_used : (accept ? accept_used : ring_used);
 
   always_ff @(posedge clk_link) begin
     if (!rst_n) begin
