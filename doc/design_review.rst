@@ -77,7 +77,8 @@ which the covering check was seen to pass, and is open until then.
      - At the edges of a link reset. A fabric beat offered at the first edge after the
        asynchronous assertion is taken by a slice that resets on that edge. PHY
        credits returned after a link-only reset add to a full initial count.
-     - ``fab_pN_ready`` is forced low from the asynchronous assertion. PHY credits,
+     - Both reset edges pass the two-flop synchronizer, and ``fab_pN_ready`` is a
+       register output, cleared one edge before the slice enters reset (S5). PHY credits,
        ACKs, NAKs and DLP words are ignored in reset, and the PHY resets its credit
        state with the link. A port grants its slice credits only after its own
        release.

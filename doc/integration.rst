@@ -72,6 +72,9 @@ goes through a synchronizer or a held-data crossing. The constraints assume a 50
 cycle. Setup uncertainty is 27 ps and hold uncertainty 8 ps on ``clk_link``, so source
 jitter and the skew to the PHY and fabric registers must fit in those. Both clocks must
 run whenever either reset is asserted, because the resets act synchronously inside.
+Either clock may stop while neither reset is asserted. A port register access then
+waits for ``clk_link``, and after a link reset a port sends only once ``clk_apb`` has
+run the redelivery.
 
 Resets
 ======
@@ -102,8 +105,10 @@ Software
 After power-up, software writes each port's PHY_CREDIT and then sets CTRL.ENABLE.
 After a link reset it does nothing, since the block delivers the configuration again
 by itself. After an APB reset it writes the configuration again, because the shadows
-are back to 0 while the ports keep running. PHY_CREDIT is written only while the
-port's ENABLE is 0, since every write reloads the port's credit counter.
+are back to 0 while the ports keep running. A PHY_CREDIT write loads the port's
+credit counter only before the port's first flit start after a link reset. Later it
+sets the value that the next link reset delivers. After an APB reset software writes
+PHY_CREDIT and CTRL again.
 
 PHY rules
 =========
@@ -122,15 +127,17 @@ PHY rules
 Fabric rules
 ============
 
-* A beat transfers when ``fab_pN_valid`` and ``fab_pN_ready`` are both high. Ready
-  falls at once when ``rst_link_n`` is asserted and stays low until the block can take
-  beats again after the release.
+* A beat transfers when ``fab_pN_valid`` and ``fab_pN_ready`` are both high. Ready is
+  a register. After ``rst_link_n`` falls it falls on the third or fourth ``clk_link``
+  edge, one edge before the slice enters reset, and every beat taken up to then counts
+  as transferred. It stays low until the block can take beats again after the release.
 * A beat carries at most S TLP starts and S TLP ends (S = 2), listed from entry 0 in
   ascending DW order.
 * No TLP is shorter than 3 DW, and a TLP's DWs are contiguous. A TLP that does not end
   in a beat fills it through DW7 and carries on at DW0 of the next beat.
 * With S = 2 a port keeps full rate for TLPs of 4 DW or more. A run of 3 DW TLPs fills
-  6 DW per beat, 81% of the rate.
+  6 DW per beat, 81% of the fabric's rate. The port reaches about 72%, and no rate is
+  specified below 4 DW.
 
 Receive cluster rules
 =====================

@@ -145,8 +145,8 @@ at least one PHY credit, and each start uses one credit. Each cycle in which
 that value reaches the port before the port's first flit start after a link reset. A
 PHY_CREDIT value that arrives later, from a software write or for any other reason,
 leaves the count alone until the next link reset, because the count then holds flits
-that the PHY has not returned. The count saturates at 255. The number of cycles
-from a credit pulse to the start that may use it is free. At any time the port has
+that the PHY has not returned. The count saturates at 255. A start can use a
+credit pulse from the second ``clk_link`` edge after the edge that samples it. At any time the port has
 started at most as many flits as the loaded count plus the pulses received since.
 
 What a flit carries:
@@ -196,7 +196,7 @@ clocks run and the link is out of reset, no access waits for ever.
 
 * an address outside the map,
 * offsets 0x14 to 0x1C of a port block,
-* a port register access while LINK_STATE.LINK_UP is 0,
+* a port register access, read-only registers included, while LINK_STATE.LINK_UP is 0,
 * a port register access still waiting when LINK_UP falls.
 
 A write to a read-only register is ignored without an error. A port register write
@@ -294,7 +294,7 @@ PHY_CREDIT   [7:0]    RW    0      initial PHY credit count. A value delivered
                                    change only the shadow, which the next link
                                    reset delivers.
 PHY_CREDIT   [31:8]   RO    0      reserved
-STATUS       [9:0]    RO    0      NEXT_SEQ, the number the next payload flit gets
+STATUS       [9:0]    RO    0      NEXT_SEQ, the number of the next flit the packer begins, ahead of written flits not yet sent
 STATUS       [19:10]  RO    0      ACK_PTR, the oldest flit not yet acknowledged
 STATUS       [26:20]  RO    0      OCCUPIED, ring slots not FREE, 0 to 64
 STATUS       [30:27]  RO    0      reserved
@@ -410,7 +410,8 @@ APB and the configuration crossing
    * - Case
      - Outcome
    * - port register access during a link reset
-     - Completes at once with PSLVERR and zero read data. A write is dropped and its
+     - Once LINK_UP reads 0, completes without wait states, with PSLVERR and zero read
+       data. A write is dropped and its
        shadow is unchanged. Global registers answer normally, and LINK_UP reads 0 once
        the APB side has seen the reset.
    * - port register access waiting for the crossing when a link reset is asserted
@@ -419,7 +420,8 @@ APB and the configuration crossing
        either way, and the redelivery after the reset sets the port from the shadow.
    * - port register access during a redelivery
      - Waits until DELIVERING is 0, then proceeds. A write therefore lands after the
-       redelivered value, and the port ends with the written value.
+       redelivered value, and the port ends with the written value. A PHY_CREDIT value
+       loads the counter only if it arrives before the port's first flit start.
    * - link reset during a redelivery
      - The redelivery stops. After LINK_UP rises again, a new one runs from port 0.
    * - APB reset during a port register access
@@ -437,9 +439,10 @@ APB and the configuration crossing
 First cycle after a reset
 -------------------------
 
-The link reset ends for the link domain a few ``clk_link`` cycles after ``rst_link_n``
-rises: two for the synchronizer, one more for the fabric slices and east registers,
-two more for the ports. The APB reset ends two ``clk_apb`` edges after ``rst_apb_n``
+Counting ``clk_link`` edges after ``rst_link_n`` rises, the synchronizer releases
+after edge 2, the fabric slices and the ports' ``rst_n`` after edge 4, and the ports'
+registered reset and the east registers after edge 5. On assertion the east registers
+enter reset on the same edge as the ports' ``rst_n``. The APB reset ends two ``clk_apb`` edges after ``rst_apb_n``
 rises. The rows give what an access in the first cycle after that sees.
 
 .. list-table::

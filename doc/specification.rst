@@ -476,8 +476,8 @@ The synchronized link reset is pipelined across the die. The fabric slices enter
 one edge after the synchronizer and leave it two edges after its release. Each port's
 ``rst_n`` follows one stage later on assertion and with the slices on release, and the
 port registers it once more before use, so a port leaves reset one cycle after its
-slice. The east registers have a reset flop of their own, which stays at the east end,
-one edge behind the ports' ``rst_n`` in both directions. The slice gets no ingress
+slice. The east registers have a reset flop of their own at the east end. It enters reset on
+the same edge as the ports' ``rst_n`` and leaves it one edge after them. The slice gets no ingress
 credits until its port has left reset, so no beat is sent into a port in reset.
 
 Each slice's ready register also takes the value that the slices' reset register
