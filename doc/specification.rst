@@ -59,7 +59,7 @@ Units of a port
    * - packer
      - ``ftx_packer``
      - Drops the gaps between TLPs, appends TLP DWs to the flit being built, closes a
-       partial flit when the fabric goes idle, numbers the flits and requests one ring
+       partial flit when no TLP DW waits outside a TLP, numbers the flits and requests one ring
        write per beat.
      - two-beat accumulator, next sequence number
    * - ring

@@ -269,6 +269,7 @@ class Packer:
         self.inside = False
         self.tlp_length = 0
         self.orphan_ends = 0
+        self.taken = 0
         self.areas = []
 
     def complete(self):
@@ -277,15 +278,16 @@ class Packer:
 
     def append(self, dw):
         self.current.append(dw)
+        self.taken += 1
         if len(self.current) == TLP_DWS:
             self.complete()
 
     def cycle(self, beat):
-        # Idle outside a TLP closes a partial flit
+        # Idle outside a TLP closes a partial flit, and so does a beat without a TLP DW
         if beat is None:
-            if not self.inside and self.current:
-                self.complete()
+            self.close_if_idle()
             return
+        taken = self.taken
 
         starts = framing_positions(beat.sop, beat.sop_dw, self.starts_per_beat)
         ends = framing_positions(beat.eop, beat.eop_dw, self.starts_per_beat)
@@ -308,6 +310,12 @@ class Packer:
                 # The rest of a TLP whose start a link reset cut off: dropped whole
                 ends.pop(0)
                 self.orphan_ends += 1
+        if self.taken == taken:
+            self.close_if_idle()
+
+    def close_if_idle(self):
+        if not self.inside and self.current:
+            self.complete()
 
 
 def pack(cycles, starts_per_beat=STARTS_PER_BEAT):

@@ -167,10 +167,15 @@ class PackerTest(unittest.TestCase):
         self.assertEqual((first.sop, first.sop_dw, first.eop, first.eop_dw), (0b11, 2 | 7 << 3, 0b01, 5))
         self.assertEqual(ftx_ref.pack(cycles), [ftx_ref.area_from_dws([1, 2, 3, 4, 5, 6, 7])])
 
-    def test_gap_beat_keeps_flit_open(self):
+    def test_gap_beat_closes_flit(self):
         gap_beat = ftx_ref.FabricBeat(data=(1 << 256) - 1)
         cycles = ftx_ref.frame_tlps([[1, 2, 3]]) + [gap_beat] + ftx_ref.frame_tlps([[4, 5, 6]]) + [None]
-        self.assertEqual(ftx_ref.pack(cycles), [ftx_ref.area_from_dws([1, 2, 3, 4, 5, 6])])
+        self.assertEqual(ftx_ref.pack(cycles), [ftx_ref.area_from_dws([1, 2, 3]), ftx_ref.area_from_dws([4, 5, 6])])
+
+    def test_gap_beats_without_idle_close_flit(self):
+        gap_beat = ftx_ref.FabricBeat(data=(1 << 256) - 1)
+        cycles = ftx_ref.frame_tlps([[1, 2, 3, 4, 5]]) + [gap_beat] * 3
+        self.assertEqual(ftx_ref.pack(cycles), [ftx_ref.area_from_dws([1, 2, 3, 4, 5])])
 
     def test_protocol_errors(self):
         start_inside = ftx_ref.FabricBeat(data=0, sop=0b11, sop_dw=0 | 2 << 3)
