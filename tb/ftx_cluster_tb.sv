@@ -3130,7 +3130,8 @@ module ftx_cluster_tb;
   // ------------------------------------------------------------------------
   // Directed replays of model-checker counterexamples and review cases. +test=cex runs
   // every case, each on its own port, and +case=NAME runs one on port 0. A new
-  // counterexample gets its own task and an item in both lists below.
+  // counterexample gets its own task and an item in both lists below. The empty beat case
+  // runs on every port, after the others.
 
   // NAK A, NAK B and an ACK of A on three cycles, at each phase of the flit, during
   // full-rate traffic. At one phase the boundary meets A's dead head, and it must wait
@@ -3498,6 +3499,77 @@ module ftx_cluster_tb;
     end
   endtask
 
+  // A beat with no TLP DW is taken and dropped, so outside a TLP a stream of them leaves the
+  // packer with no TLP DW waiting, and the part-filled flit must close (Interfaces, Fabric
+  // protocol). The bound runs from the cycle the last TLP DW is taken to the last beat of
+  // its flit at the PHY: 5 edges into the packer (Ingress credit loop), 2 in its
+  // accumulator, 8 ring writes, one flit time for the NOP flit leaving at the boundary,
+  // 4 edges from the read grant to the pins (Pipeline and NAK latency) and 8 beats, 35
+  // cycles. Three TLPs of 54 DW fill three flits, and the two ahead may each still hold
+  // the port a flit time, 51 cycles in all. The bound is nearly twice that, and the
+  // stretch of empty beats 20 times the bound.
+  localparam int EMPTY_BOUND = 96;
+  localparam int EMPTY_STRETCH = 2000;
+
+  task automatic empty_beat_round(input int p, input int count, input int length);
+    int budget;
+    int taken;
+    int latency;
+
+    // TLPs with random gaps, then empty beats
+    set_traffic(p, length, length, 0, 0, 20);
+    budget_dw[p] = count * length;
+    empty_pct[p] = 100;
+    fab_stop[p] = 1'b0;
+    fab_run[p] = 1'b1;
+
+    // last TLP DW taken
+    budget = 1000;
+    while ((budget_dw[p] != 0 || tlp_left[p] != 0 || beat_expect_count[p] != 0) && budget > 0)
+      step($sformatf("port %0d to take %0d TLPs of %0d DW", p, count, length), budget);
+    taken = cyc;
+
+    // every TLP DW at the PHY within the bound
+    while (expect_count[p] != 0 && cyc - taken < EMPTY_BOUND) @(negedge clk_link);
+    latency = cyc - taken;
+    if (expect_count[p] != 0)
+      fail($sformatf("port %0d: %0d of %0d TLP DWs not at the PHY %0d cycles after the last was taken, among empty beats",
+                     p, expect_count[p], count * length, latency));
+    else
+      $display("port %0d: %0d x %0d DW of TLPs at the PHY %0d cycles after the last was taken, among empty beats",
+               p, count, length, latency);
+
+    // rest of the stretch
+    wait_cycles(EMPTY_STRETCH - latency);
+  endtask
+
+  // Each port runs two rounds, so that its second TLPs follow empty beats. Across the table
+  // the flit that closes holds 1 to 58 DW, some ending in beat 7 and some on a whole beat,
+  // and one round fills its flit exactly.
+  task automatic empty_beats(input int p, input int first_count, input int first_length,
+                             input int second_count, input int second_length);
+    gap_check[p] = 1'b1;
+    empty_beat_round(p, first_count, first_length);
+    empty_beat_round(p, second_count, second_length);
+    fab_run[p] = 1'b0;
+    empty_pct[p] = 0;
+    gap_check[p] = 1'b0;
+  endtask
+
+  // every port side by side
+  task automatic empty_beats_all();
+    fork
+      empty_beats(0, 1, 5, 1, 57);
+      empty_beats(1, 1, 12, 2, 28);
+      empty_beats(2, 1, 54, 3, 16);
+      empty_beats(3, 2, 12, 1, 40);
+      empty_beats(4, 2, 54, 2, 5);
+      empty_beats(5, 3, 5, 1, 59);
+      empty_beats(6, 3, 39, 3, 20);
+      empty_beats(7, 3, 54, 2, 33);
+    join
+  endtask
+
   task automatic test_counterexample();
     watchdog_cycles = 30000;
     for (int p = 0; p < PORTS; p++) set_traffic(p, 4, 48, 10, 0, 0);
@@ -3525,6 +3597,7 @@ module ftx_cluster_tb;
       "free_on_last_read": ack_during_replay(0, 8, 8);
       "same_bank_replays": same_bank_replays(0);
       "outside_window": outside_window(0);
+      "empty_beats": empty_beats_all();
       default: fail($sformatf("no counterexample named \"%s\"", case_name));
     endcase
     drain('1, 4000);
@@ -3536,6 +3609,11 @@ module ftx_cluster_tb;
       nak_behind_queued(0);
       drain('1, 4000);
       check_port_registers(0);
+
+      // TLPs followed by empty beats, every port
+      empty_beats_all();
+      drain('1, 4000);
+      for (int p = 0; p < PORTS; p++) check_port_registers(p);
     end
     report_ports();
   endtask
