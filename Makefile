@@ -228,6 +228,9 @@ signoff-cluster-update: signoff-cluster signoff-port-update
 	$(MAKE) -j1 cluster-update-synth
 	$(MAKE) -j1 cluster-update
 
+# The kit update's databases get the scan shift and the targets as well.
+UPDATE_CHECKS_VARIANTS = PORT_VARIANT=$(PORT_UPDATE_VARIANT) CLUSTER_VARIANT=$(CLUSTER_UPDATE_VARIANT)
+
 signoff-checks:
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
@@ -239,6 +242,8 @@ signoff-checks:
 	$(MAKE) checks || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) targets || status=1; \
+	$(MAKE) $(UPDATE_CHECKS_VARIANTS) scan-shift-port scan-shift-cluster CHECKS_WORK=build/checks_update || status=1; \
+	$(MAKE) $(UPDATE_CHECKS_VARIANTS) targets CHECKS_TIMING_WORK=build/checks_timing_update || status=1; \
 	exit $$status
 
 signoff:

@@ -115,6 +115,7 @@ port-update-views:
 # and a cell swapped to another threshold voltage keeps its wires and place (only
 # routing and cut layer shapes are compared: the kit's flavours differ in implant).
 CLUSTER_UPDATE_BASE ?= eco
+CLUSTER_UPDATE_VARIANT := update
 # 6 threads, as cluster-update-3 ran
 CLUSTER_UPDATE_THREADS := 6
 CLUSTER_UPDATE_ORFS = OMP_NUM_THREADS=$(CLUSTER_UPDATE_THREADS) $(MAKE) -f $(FLOW_HOME)/Makefile \
