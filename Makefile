@@ -12,8 +12,8 @@ PROJECT := $(CURDIR)
 PORT_WORK ?= $(PROJECT)/build/ftx_port
 PORT_RESULTS = $(PORT_WORK)/results/asap7/ftx_port/base
 # The partition variant that the top's views, sign-off and the project's own checks read:
-# eco3, the third ECO round on the flow's routed run (base; rounds eco and eco2 between)
-PORT_VARIANT ?= eco3
+# eco, the ECO round on the flow's routed run (base)
+PORT_VARIANT ?= eco
 # The top's variant alike: eco, the ECO round on the flow's routed run (base)
 CLUSTER_VARIANT ?= eco
 PORT_ORFS = OMP_NUM_THREADS=$(PORT_STEP_THREADS) $(MAKE) -f $(FLOW_HOME)/Makefile \
@@ -21,16 +21,16 @@ PORT_ORFS = OMP_NUM_THREADS=$(PORT_STEP_THREADS) $(MAKE) -f $(FLOW_HOME)/Makefil
 
 # Threads of each step as its run of record ran, since a run repeats exactly only at the
 # same count: placement as port-route-3, the tree and routing as port-route-4, the ECO
-# rounds as port-eco-1 to -3. Other steps take THREADS.
+# as port-eco-1 to -3. Other steps take THREADS.
 PORT_STEP_THREADS = $(THREADS)
 PORT_PLACE_THREADS := 8
 PORT_ROUTE_THREADS := 10
 PORT_ECO_THREADS := 8
 port-synth port-floorplan port-place: PORT_STEP_THREADS = $(PORT_PLACE_THREADS)
 port-cts port-route port-final: PORT_STEP_THREADS = $(PORT_ROUTE_THREADS)
-port-eco port-eco2 port-eco3: PORT_STEP_THREADS = $(PORT_ECO_THREADS)
+port-eco: PORT_STEP_THREADS = $(PORT_ECO_THREADS)
 
-.PHONY: port-synth port-floorplan port-place port-cts port-route port-final port-eco port-eco2 port-eco3 port-report port-size \
+.PHONY: port-synth port-floorplan port-place port-cts port-route port-final port-eco port-report port-size \
         port-images port-route-image port-check check-floorplan check-place port-early clean-port
 
 port-synth:
@@ -59,10 +59,10 @@ port-final:
 # Delay cells at the hold misses (flow/lib/hold_cells.tcl) and no other repair unless
 # ECO_REPAIRS names them (design, setup, hold): each resized cell is one more net to route.
 ECO_REPAIRS ?= none
-# The partition's clock edits (flow/ftx_port/eco_clock.tcl: a repeater and SLVT clock
+# The partition's clock edits (flow/ftx_port/eco_edits.tcl: a repeater and SLVT clock
 # buffers) take setup at SS under zero on fabric inputs into u_ingress: setup repair to a
-# 5 ps margin.
-PORT_ECO_REPAIRS ?= setup
+# 5 ps margin, and slew repair for a long scan link.
+PORT_ECO_REPAIRS ?= design setup
 PORT_ECO_SETUP_SLACK_MARGIN ?= 5
 # On a routed database the detailed router keeps every wired net through passes 0 to 2
 # and routes only the others, but each pass still sweeps the whole partition (20 minutes
@@ -80,17 +80,10 @@ define port_eco_round
 	$(PORT_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl RUN_LOG_NAME_STEM=net_names
 endef
 
-# The first round on the flow's routed run (base), the second and third on the round before
-# The first two rounds ran before the free site beside new cells (ECO_PADDING), the
-# third with it.
+# One round on the flow's routed run (base), with the partition's own constraints on the
+# routed parasitics, as sign-off reads them
 port-eco:
-	$(call port_eco_round,eco,base,eco_clock.tcl,$(PORT_ECO_REPAIRS),ECO_PADDING=0)
-
-port-eco2:
-	$(call port_eco_round,eco2,eco,eco_round2.tcl,$(PORT_ECO_REPAIRS),ECO_PADDING=0)
-
-port-eco3:
-	$(call port_eco_round,eco3,eco2,eco_round3.tcl,none)
+	$(call port_eco_round,eco,base,eco_edits.tcl,$(PORT_ECO_REPAIRS),ECO_SDC=$(PROJECT)/flow/ftx_port/func.sdc)
 
 port-report: port-place
 	$(PORT_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/ftx_port/report_place.tcl RUN_LOG_NAME_STEM=report_place
@@ -186,9 +179,9 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: signoff signoff-build signoff-checks
 
-# The partition is signed off after its three ECO rounds, the top after its own ECO.
+# The partition is signed off after its ECO round, the top after its own ECO.
 # The top's flow starts from the partition's routed run (its views as cluster-route-8
-# read them) beside the partition's ECO rounds; the top's ECO reads the signed partition's
+# read them) beside the partition's ECO round; the top's ECO reads the signed partition's
 # views. Two branches then start from the signed partition: the top's ECO, and the
 # partition's update rounds; the top's update needs both. 'make -j 2' runs two branches
 # side by side (8 threads each at most); each branch runs its steps one at a time.
@@ -201,8 +194,6 @@ signoff-port-route:
 
 signoff-port: signoff-port-route
 	$(MAKE) -j1 port-eco
-	$(MAKE) -j1 port-eco2
-	$(MAKE) -j1 port-eco3
 	$(MAKE) -j1 port-views
 
 signoff-cluster-route: signoff-port-route
