@@ -144,3 +144,42 @@ framing itself, so no legal stimulus reaches the mutant. The RTL itself decodes 
 illegal beat differently from the reference model (a one-DW TLP's end is taken as an
 orphan end), so a bench run with one-DW TLPs would fail on the design as well. The
 survivor stays, and the check passes its bars (29 of 30 and 19 of 20 in that draw).
+
+Beats without TLP DWs (bench-5)
+-------------------------------
+
+A fabric that fills its idle cycles with beats whose ``sop`` and ``eop`` are all 0 kept
+the packer from closing a part-filled flit: the beat register and the FIFO head stayed
+valid, so the close never fired, and the last TLPs of a burst waited while NOP flits went
+out. The ``cex`` run now ends with the case ``empty_beats`` (also alone with
+``+case=empty_beats``): on every port one to three TLPs of 5 to 59 DW, then 2,000 cycles
+of valid beats without TLP DWs, twice, and every TLP DW must be at the PHY within 96
+cycles of the last one taken. The bound adds the stages that the specification gives (5
+edges into the packer, 2 in it, 8 ring writes, a NOP flit at the boundary, 4 edges from
+the read grant to the pins and 8 beats, 35 cycles; 51 with two full flits ahead) and
+doubles them. The bench keeps its twelve runs, the most that ``design`` accepts (a
+thirteenth entry failed it with ``bench/runs: 13 runs (at most 12)``).
+
+On the RTL before the mend of the packer's close (commit af12668) the case fails on every
+port and the other eleven runs pass::
+
+   fail run/test=cex,seed=12: BENCH FAIL, after: ERROR 7963.749 ns cycle 8761: port 0: 5 of 5 TLP DWs not at the PHY 96 cycles after the last was taken, among empty beats
+
+With the mend, ``signoff run signoff/ftx_cluster.toml --only lock,design,bench`` passes 16
+of 16 items at 281.63 Gb/s, and the TLPs reach the PHY 20 to 33 cycles after the last DW
+is taken. Coverage and mutants on the mended RTL at the top:
+
+=============  ================  ================  ============  =============
+Level          Lines             Branches          Mutants       In control
+=============  ================  ================  ============  =============
+ftx_cluster    100% (717/717)    100% (334/334)    29 of 30      19 of 20
+=============  ================  ================  ============  =============
+
+The survivors are the slice's ready register in its occupancy sum and the second start's
+compare at DW 0 in ``rtl/ftx_packer.sv`` line 48, both described above; no drawn mutant
+of the close survived. Mutants of the mend made by hand in a scratch copy (empty beats
+counted as holding a DW in the beat register or at the FIFO head, the accept ranked
+above the close in the fill state) fail only ``empty_beats``; the ring count's rank
+reversed also fails three stress runs. A close while a TLP DW waits at the FIFO head
+fails no run: it closes a flit early after a single empty beat between TLPs, which the
+interface allows, since how long the fabric must pause before a close is free.
