@@ -81,11 +81,12 @@ define port_eco_round
 endef
 
 # One round on the flow's routed run (base), with the partition's own constraints on the
-# routed parasitics, as sign-off reads them. Its first attempt stopped in the router on a
-# scan enable pin beside a new buffer (DRT-1231), so new cells move away from pins they
-# leave without access, checked in a session of its own.
+# routed parasitics, as sign-off reads them. New cells move away from pins they leave
+# without access (checked in a session of its own), and the nets of the pins that earlier
+# attempts stopped on in the router are routed again (eco_reroute_pins.txt).
 port-eco:
-	$(call port_eco_round,eco,base,eco_edits.tcl,$(PORT_ECO_REPAIRS),ECO_SDC=$(PROJECT)/flow/ftx_port/func.sdc ECO_PIN_ACCESS=session)
+	$(call port_eco_round,eco,base,eco_edits.tcl,$(PORT_ECO_REPAIRS),ECO_SDC=$(PROJECT)/flow/ftx_port/func.sdc \
+	  ECO_PIN_ACCESS=session ECO_REROUTE_PINS=$(PROJECT)/flow/ftx_port/eco_reroute_pins.txt)
 
 port-report: port-place
 	$(PORT_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/ftx_port/report_place.tcl RUN_LOG_NAME_STEM=report_place
