@@ -12,8 +12,8 @@ PROJECT := $(CURDIR)
 PORT_WORK ?= $(PROJECT)/build/ftx_port
 PORT_RESULTS = $(PORT_WORK)/results/asap7/ftx_port/base
 # The partition variant that the top's views, sign-off and the project's own checks read:
-# eco, the ECO round on the flow's routed run (base)
-PORT_VARIANT ?= eco
+# eco2, the second ECO round on the flow's routed run (base; round eco between)
+PORT_VARIANT ?= eco2
 # The top's variant alike: eco, the ECO round on the flow's routed run (base)
 CLUSTER_VARIANT ?= eco
 PORT_ORFS = OMP_NUM_THREADS=$(PORT_STEP_THREADS) $(MAKE) -f $(FLOW_HOME)/Makefile \
@@ -28,9 +28,9 @@ PORT_ROUTE_THREADS := 10
 PORT_ECO_THREADS := 8
 port-synth port-floorplan port-place: PORT_STEP_THREADS = $(PORT_PLACE_THREADS)
 port-cts port-route port-final: PORT_STEP_THREADS = $(PORT_ROUTE_THREADS)
-port-eco: PORT_STEP_THREADS = $(PORT_ECO_THREADS)
+port-eco port-eco2: PORT_STEP_THREADS = $(PORT_ECO_THREADS)
 
-.PHONY: port-synth port-floorplan port-place port-cts port-route port-final port-eco port-report port-size \
+.PHONY: port-synth port-floorplan port-place port-cts port-route port-final port-eco port-eco2 port-report port-size \
         port-images port-route-image port-check check-floorplan check-place port-early clean-port
 
 port-synth:
@@ -80,13 +80,19 @@ define port_eco_round
 	$(PORT_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl RUN_LOG_NAME_STEM=net_names
 endef
 
-# One round on the flow's routed run (base), with the partition's own constraints on the
-# routed parasitics, as sign-off reads them. New cells move away from pins they leave
+# The first round on the flow's routed run (base), with the partition's own constraints on
+# the routed parasitics, as sign-off reads them. New cells move away from pins they leave
 # without access (checked in a session of its own), and the nets of the pins that earlier
 # attempts stopped on in the router are routed again (eco_reroute_pins.txt).
 port-eco:
-	$(call port_eco_round,eco,base,eco_edits.tcl,$(PORT_ECO_REPAIRS),ECO_SDC=$(PROJECT)/flow/ftx_port/func.sdc \
-	  ECO_PIN_ACCESS=session ECO_REROUTE_PINS=$(PROJECT)/flow/ftx_port/eco_reroute_pins.txt)
+	$(call port_eco_round,eco,base,eco_edits.tcl,$(PORT_ECO_REPAIRS),$(PORT_ECO_SETTINGS))
+
+# The second round on the first, its edits and delay cells only
+port-eco2:
+	$(call port_eco_round,eco2,eco,eco_hold_edits.tcl,none,$(PORT_ECO_SETTINGS))
+
+PORT_ECO_SETTINGS = ECO_SDC=$(PROJECT)/flow/ftx_port/func.sdc ECO_PIN_ACCESS=session \
+  ECO_REROUTE_PINS=$(PROJECT)/flow/ftx_port/eco_reroute_pins.txt
 
 port-report: port-place
 	$(PORT_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/ftx_port/report_place.tcl RUN_LOG_NAME_STEM=report_place
@@ -182,9 +188,9 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: signoff signoff-build signoff-checks
 
-# The partition is signed off after its ECO round, the top after its own ECO.
+# The partition is signed off after its two ECO rounds, the top after its own ECO.
 # The top's flow starts from the partition's routed run (its views as cluster-route-8
-# read them) beside the partition's ECO round; the top's ECO reads the signed partition's
+# read them) beside the partition's ECO rounds; the top's ECO reads the signed partition's
 # views. Two branches then start from the signed partition: the top's ECO, and the
 # partition's update rounds; the top's update needs both. 'make -j 2' runs two branches
 # side by side (8 threads each at most); each branch runs its steps one at a time.
@@ -197,6 +203,7 @@ signoff-port-route:
 
 signoff-port: signoff-port-route
 	$(MAKE) -j1 port-eco
+	$(MAKE) -j1 port-eco2
 	$(MAKE) -j1 port-views
 
 signoff-cluster-route: signoff-port-route

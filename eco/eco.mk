@@ -48,7 +48,7 @@ port-update3 port-update4: PORT_STEP_THREADS = 6
 port-update5 port-update6: PORT_STEP_THREADS = 4
 
 port-update: kit-update
-	$(call port_update_round,update,eco,$(PROJECT)/eco/kit_update/swap_banned.tcl,$(PORT_ECO_SETUP_SLACK_MARGIN))
+	$(call port_update_round,update,eco2,$(PROJECT)/eco/kit_update/swap_banned.tcl,$(PORT_ECO_SETUP_SLACK_MARGIN))
 
 # Second round, on the first round's extracted layout: the first round's repairs read
 # the signed layout's wires, and 22,394 nets were routed again after them (sign-off of

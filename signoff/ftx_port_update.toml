@@ -79,5 +79,5 @@ rcx = "build/kit_update/rcx_patterns.rules"
 
 # Logic, pins and outline as signed off; cells are resized, added and moved
 [frozen]
-start = "build/ftx_port/results/asap7/ftx_port/eco/6_final.odb"
+start = "build/ftx_port/results/asap7/ftx_port/eco2/6_final.odb"
 keep = ["logic", "ports", "pins", "pin_order", "outline"]
