@@ -217,11 +217,6 @@ signoff-cluster: signoff-cluster-route signoff-port
 
 signoff-port-update: signoff-port
 	$(MAKE) -j1 port-update
-	$(MAKE) -j1 port-update2
-	$(MAKE) -j1 port-update3
-	$(MAKE) -j1 port-update4
-	$(MAKE) -j1 port-update5
-	$(MAKE) -j1 port-update6
 	$(MAKE) -j1 port-update-synth
 	$(MAKE) -j1 port-update-views
 

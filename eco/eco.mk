@@ -3,7 +3,7 @@
 KIT_UPDATE_DIR = $(PROJECT)/build/kit_update
 KIT_UPDATE_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
-.PHONY: kit-update port-update port-update2 port-update3 port-update4 port-update5 port-update6 port-update-synth port-update-views cluster-update cluster-update-synth
+.PHONY: kit-update port-update port-update-synth port-update-views cluster-update cluster-update-synth
 
 # The derived kit: Liberty without xp33 cells, rules and layer RC at 1.15 times the
 # capacitance on M1 to M7
@@ -13,7 +13,7 @@ $(KIT_UPDATE_DIR)/manifest.json: eco/kit_update/derive_kit.py
 	python3 eco/kit_update/derive_kit.py --platform $(KIT_UPDATE_PLATFORM) --out $(KIT_UPDATE_DIR)
 
 # Partition: every xp33 cell to its next drive, then slew, setup and hold repair at the
-# new capacitance, on port-eco-3 (the signed database). The pins whose shapes stay keep
+# new capacitance, on the signed database (eco2). The pins whose shapes stay keep
 # their wires, and the wider cells move with no free site beside them. As in the top's
 # ECO, every net of an instance on a changed net is routed again, with the nets of the
 # pins that earlier attempts stopped on (reroute_pins_port.txt).
@@ -42,57 +42,11 @@ define port_update_round
 	  RUN_LOG_NAME_STEM=net_names
 endef
 
-# Threads of each round as it ran (a run repeats exactly only at the same count)
-port-update port-update2: PORT_STEP_THREADS = 8
-port-update3 port-update4: PORT_STEP_THREADS = 6
-port-update5 port-update6: PORT_STEP_THREADS = 4
+# 8 threads
+port-update: PORT_STEP_THREADS = 8
 
 port-update: kit-update
 	$(call port_update_round,update,eco2,$(PROJECT)/eco/kit_update/swap_banned.tcl,$(PORT_ECO_SETUP_SLACK_MARGIN))
-
-# Second round, on the first round's extracted layout: the first round's repairs read
-# the signed layout's wires, and 22,394 nets were routed again after them (sign-off of
-# update: setup -39.9 ps at SS, hold -10.4 ps at FF, 31 pins over the slew limit, port
-# register skew 54.3 ps at FF). One more clock buffer on every branch but the port
-# registers' (port_clock.tcl).
-port-update2: kit-update
-	$(call port_update_round,update2,update,$(PROJECT)/eco/kit_update/port_clock.tcl,10)
-
-# Third round, on the second round's extracted layout: update2's sign-off missed setup at
-# SS on the arbiter-to-stamp paths (-53.8 ps, two delay cells as repeaters in a row) and
-# on the PHY outputs (-12.9 ps, registers on the delayed branches), and hold at FF on the
-# tracker's queue head (-21.8 ps) and at TT on phy_credit_q (-10.5 ps). The delay cells on
-# repeater sites become buffers (repeaters.tcl), and the repairs may not take delay cells
-# as repeaters again.
-port-update3: kit-update
-	$(call port_update_round,update3,update2,$(PROJECT)/eco/kit_update/repeaters.tcl,10,HB*)
-
-# Fourth round, on the third round's extracted layout: update3's sign-off missed setup at
-# SS by 18.4 ps (14 endpoints, arbiter and ring to stamp, through cells that the round
-# resized and whose nets it routed again), PHY output setup by 7.8 ps (22 outputs) and
-# hold at phy_credit_q by 19.1 ps at FF and 10.2 ps at TT. Setup repair by threshold
-# voltage only: a swapped cell keeps its place and wires (footprint rule routing), so the
-# repair times the wires that sign-off reads. phy_credit_q to its leaf buffer's input (port_credit.tcl).
-PORT_UPDATE4_SETTINGS = SETUP_MOVE_SEQUENCE=vt_swap SKIP_LAST_GASP=1 SKIP_PIN_SWAP=1 SKIP_GATE_CLONING=1 \
-  SKIP_BUFFER_REMOVAL=1
-port-update4: kit-update
-	$(call port_update_round,update4,update3,$(PROJECT)/eco/kit_update/port_credit.tcl,10,HB*,setup,$(PORT_UPDATE4_SETTINGS),routing)
-
-# Fifth round, on the fourth round's extracted layout: update4's sign-off met setup and
-# missed hold at FF on 18 endpoints (-14.8 ps; the fourth round rerouted the branch net
-# that phy_credit_q moved to, and the leaves under it came later) and PHY output setup at
-# SS on 12 outputs (-7.0 ps). Delay cells only (port_hold.tcl), no repair.
-port-update5: kit-update
-	$(call port_update_round,update5,update4,$(PROJECT)/eco/kit_update/port_hold.tcl,10,HB*,none,,routing)
-
-# Sixth round, on the fifth round's extracted layout: update5's sign-off missed PHY output
-# setup at SS by 6.6 ps (13 outputs) and hold at FF by 2.0 ps (phy_credit_q), and clock
-# slew at TT at phy_credit_q. Threshold-voltage swaps only (port_vt.tcl), made before the
-# incremental global route starts, no repair: no wire changes, so no net is routed again
-# (the net of reroute_pins_port.txt included, named by a stop when 22,394 nets were routed
-# again) and detailed routing is skipped.
-port-update6: kit-update
-	$(call port_update_round,update6,update5,$(PROJECT)/eco/kit_update/port_vt.tcl,10,HB*,none,ECO_PRE_BEFORE_GRT=1,routing,none)
 
 # The frozen RTL synthesized with the updated kit, for the equivalence check: the frozen
 # synthesis netlist holds xp33 cells, which the updated kit's Liberty lacks.
@@ -101,7 +55,7 @@ port-update-synth: kit-update
 
 # Partition views from the update's last round, for the top (the LEF is the signed
 # one's: pins and outline are kept)
-PORT_UPDATE_VARIANT ?= update6
+PORT_UPDATE_VARIANT ?= update
 PORT_UPDATE_VIEWS = $(PORT_WORK)/views_update
 CLUSTER_UPDATE_VIEWS = $(PROJECT)/build/ftx_cluster_views_update
 port-update-views:

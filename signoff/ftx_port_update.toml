@@ -1,10 +1,10 @@
-# The port transmitter partition after the late kit update (make port-update to
-# port-update6), an ECO on port-eco-3, the signed database
+# The port transmitter partition after the late kit update (make port-update), an ECO
+# on the signed database (eco2)
 include = ["signoff/ftx_port_common.toml"]
 name = "ftx_port_update"
 
 [vars]
-variant = "update6"
+variant = "update"
 
 [files]
 # the frozen RTL synthesized with the updated kit (make port-update-synth)
