@@ -748,3 +748,105 @@ placement 5 min 25 s, tree 6 min 44 s, routing 37 min 26 s (17.5 GB), final repo
 (``signoff run -j 5 signoff/ftx_port.toml``, 12 min 51 s, beside the top's detailed
 route) it reads SIGNOFF PASS with 28 checks, ``record`` among them (setup +7.223 ps,
 hold +3.288 ps, 39.957 mW, 32,221 cells: port-eco-3's figures).
+
+Layout of the mended RTL (port-route-5, port-eco-4, port-eco-5)
+--------------------------------------------------------------
+
+The packer's close rule changed (commit 5566d40), so the partition was laid out again
+from synthesis by the committed flow on a new machine with an empty build folder
+(``make port-final``, 8 threads for placement and 10 for the tree and routing, 1 h 5 min
+to GDS). The netlist moved little (26,489 cells after synthesis), but placement, the tree
+and every ECO target moved with it, so the three rounds of port-eco-1 to -3, which edit
+cells by name, do not apply. Detailed routing converged as before::
+
+   [INFO DRT-0199]   Number of violations = 11161.   (pass 0)
+   ... 1980, 1454, 39, 2, 2, 0
+
+The flow's final report of port-route-5 (variant ``base``) read setup +2.2 ps at SS and
+hold -13.9 ps at FF (10 endpoints). Sign-off on it (``--only`` the structural checks,
+``slack``, ``clocks``, ``electrical`` and ``ir``)::
+
+   fail hold/func/FF: -0.020538 ns, ack_seq[6] to ack_seq_q[6]; 14 of 13285 endpoints miss
+   fail slew/func/SS: 2 pins over; worst u_ring.read_q[1]/SI 0.3377 ns (at most 0.32), hold8470/Y 0.3363 ns
+   fail drop/VDD: 0.50271 % (at most 0.5), 3.52 mV at clkbuf_3_5__f_clk_link_regs (21.87, 210.87)
+   fail slew/func/TT: 67.428 ps (at most 60), u_ring.read_q[1]/CLK; 2 of 6315 pins over
+   fail port_skew/func/TT/clk_link: 0.04767 ns (at most 0.04545), ack_seq_q[2]/CLK at 0.2918, mean 0.2441
+   fail port_skew/func/FF/clk_link: 0.054036 ns (at most 0.04545), 143 of 621 port registers over
+
+Causes, read in sta on its parasitics with the partition's own constraints, one corner a
+session:
+
+* Port skew: the port tree's nine leaves on ``clknet_2_3_0_clk_link_regs`` (ACK/NAK
+  inputs, ``in_credit``, fabric input registers) came 31 to 38 ps after the mean of the
+  port registers at FF and TT, the others within -24 to +4 ps, the same long net to the
+  north edge as in port-route-4.
+* Clock slew: ``u_ring.read_q[1]`` and ``u_tracker.slot_filling[13]`` hang on
+  ``clkbuf_leaf_26`` 90 um north of them, beside a dummy load, 90 ps after the mean.
+* Data slew: a hold delay cell (``hold8470``) drives the 50 um scan link into
+  ``u_ring.read_q[1]/SI``.
+* Static drop: the peak sits under ``clkbuf_3_5__f`` and the dummy load ``clkload3``
+  stacked on it, both BUFx24; the next worst spot reads 2.35 mV.
+
+port-eco-4 (variant ``eco``, ``make port-eco``, ``flow/ftx_port/eco_edits.tcl``, 8
+threads): an SLVT BUFx24 repeater at the nine leaf buffers' centre and the leaf buffers to
+SLVT; the two far registers to ``clkbuf_leaf_7``, 10 um from them (182 ps or more of
+setup into them at SS, 42 ps or more of hold out of them at FF); ``clkload3`` to a
+BUFx12f of the same input capacitance; delay cells under a 4 ps hold margin (21 cells);
+slew repair (74 buffers on 51 nets, 30% margin) and setup repair (18 threshold-voltage
+swaps, 5 ps margin). The round now reads the partition's own SDC on the routed
+parasitics (``ECO_SDC``), and its figures matched sign-off's: setup +6.7 ps and hold
+-21.1 ps on the routed run against sign-off's +6.7 and -20.5 ps. Three attempts:
+
+* The first also took ``clkbuf_2_3_0`` and ``clkbuf_1_1_0`` to SLVT. After the edits the
+  ECO read setup at SS -27.6 ps on 67 endpoints (half the tree had come earlier);
+  stopped in the repairs.
+* The second, without them (-12.2 ps on 13 endpoints after the edits, +5.0 ps after the
+  setup repair), stopped in the router's first pass:
+  ``[ERROR DRT-1231] Pin u_packer.beat_data\[17\]$_DFF_P_/SE does not have access point``.
+  The same happened with pin access checked in a session of its own
+  (``ECO_PIN_ACCESS=session``, no pin found without an access point).
+* The third routed that pin's net again (``flow/ftx_port/eco_reroute_pins.txt``): 205
+  nets, markers 943, 43, 24, 2, 2, 0; 18 min 36 s.
+
+Sign-off of port-eco-4 (same checks as on port-route-5): electrical, ir and clock slew
+pass; setup at SS -12.2 ps on ``u_ingress.head_framing[7]`` (three delay cells of the
+round's hold step on its D pin, 40.9 ps of hold left at FF), hold at FF -8.2 ps on
+``phy_credit_q`` and -7.7 to -5.3 ps on four ``ack_seq_q`` bits.
+
+port-eco-5 (variant ``eco2``, ``make port-eco2``, ``flow/ftx_port/eco_hold_edits.tcl``,
+no repairs): one delay cell on ``head_framing[7]`` removed (setup +24.3 ps after it);
+``phy_credit_q``'s leaf buffer to SLVT and its two input buffers from LVT to RVT; delay
+cells under an 8 ps margin. The swaps did not pay: the ECO read ``phy_credit_q`` at hold
+-1.9 ps and setup +0.55 ps after them, against -8.2 / +19.1 ps before, so the window
+between setup at SS and hold at FF went from +10.9 ps to -1.3 ps, and no delay cell
+fitted. 17 min 40 s, markers 48, 9, 6, 0.
+
+Sign-off of port-eco-5 (``signoff run -j 6 signoff/ftx_port.toml --record``, 14 min 36
+s)::
+
+   FAIL  slack        34 of 36 items passed, 251 s
+           fail hold/func/FF: -0.001094 ns (at least 0), phy_credit to phy_credit_q$_SDFF_PN0_/D; 1 of 13285 endpoints miss
+   FAIL  clocks       9 of 10 items passed, 582 s
+           fail port_skew/func/FF/clk_link: 0.0461 ns (at most 0.04545), u_ingress.input_data[86]$_DFF_P_/CLK at 0.2494, mean 0.2033; 9 of 621 port registers over
+   PASS  drc          3 of 3 items passed, 825 s
+   PASS  mutants      2 of 2 items passed, 871 s
+   SIGNOFF FAIL ftx_port (not signed off): 25 passed; failed: slack, clocks
+
+=====================================  ===================  ===================
+Item                                   port-route-5         port-eco-5
+=====================================  ===================  ===================
+setup, worst corner                    +6.7 ps (SS)         +0.7 ps (SS, phy_credit)
+hold, fast corner                      -20.5 ps, 14 ends    -1.1 ps, 1 end (phy_credit)
+hold, typical corner                   -8.5 ps, 9 ends      met
+port register skew, TT / FF            47.7 / 54.0 ps       met / 46.1 ps
+clock slew, TT                         67.4 ps, 2 pins      met
+data slew                              2 pins over          met
+static drop, VDD                       0.503%               met
+=====================================  ===================  ===================
+
+LVS, DRC on the drawn windows, equiv, rtl, gatesim, bench, coverage and mutants pass;
+the 16 figures went to ``runs/signoff.csv``. The partition is not signed off. Both misses
+are on the pending list. The port skew at FF would need the fabric input registers
+earlier, which their setup at SS (repaired to a 5 ps margin) does not leave room for;
+``phy_credit_q`` needs its window back, which a delay cell or a slower gate alone cannot
+give at a ratio of about 2.3 between their delays at SS and at FF.
