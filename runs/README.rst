@@ -510,6 +510,66 @@ what followed.
      - 0 (router)
      -
      - ``cluster_route.rst``
+   * - bench-5
+     - ftx_cluster
+     - bench (empty beat case), coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``bench.rst``
+   * - port-route-5: the mended RTL, from synthesis
+     - ftx_port
+     - GDS (sign-off figures)
+     - +6.7
+     -
+     - -20.5
+     - 0
+     - 0 (router)
+     -
+     - ``port_route.rst``
+   * - port-eco-4 on port-route-5 (variant eco; two attempts stopped)
+     - ftx_port
+     - ECO round 1, GDS (sign-off figures)
+     - -12.2
+     - -12.2
+     - -8.2
+     - 0
+     - 0 (router)
+     -
+     - ``port_route.rst``
+   * - port-eco-5 on port-eco-4 (variant eco2)
+     - ftx_port
+     - ECO round 2, GDS (sign-off figures, recorded); variant of record
+     - +0.7
+     - 0
+     - -1.1
+     - 0
+     - 0 (router)
+     -
+     - ``port_route.rst``
+   * - cluster-route-9 on port-route-5's views
+     - ftx_cluster
+     - GDS
+     - -34.1
+     -
+     - +12.4
+     - 0
+     - 0 (router)
+     -
+     - ``cluster_route.rst``
+   * - cluster-eco-8 on cluster-route-9
+     - ftx_cluster
+     - ECO, GDS (sign-off figures, recorded); the top's run of record
+     - -48.6
+     - -226
+     - -20.9
+     - 0
+     - 0 (router)
+     -
+     - ``cluster_route.rst``
 
 Hold is at the fast corner from the clock tree on. The figures of clock-tree and
 global-route rows are the flow's own, with placement or global-route parasitics; the
