@@ -641,3 +641,49 @@ on it, with version 1.6d of the command (``signoff run -j 4 signoff/ftx_port_upd
 The count is the one of every earlier try, so the ``tool:`` rows of both levels stand.
 The later update rounds and the top's update were not rebuilt on this machine, so the
 comparison was not tried on them again.
+
+The update on the layout of the mended RTL (port-update-7)
+----------------------------------------------------------
+
+The update's later rounds edit cells of the layout before the packer's mend by name, so
+on the new partition (port-eco-5, variant ``eco2``) the update is its first round alone
+(``make kit-update port-update``, variant ``update``, 8 threads, 28 min 16 s): 7,282
+cells resized, 292 added, none removed; with ``ECO_PIN_ACCESS`` 1 every net was routed
+again (32,046 nets; 10,947, 1,730, 1,354, 43, 7, 7 and 0 markers). The flow's final
+report read setup -81.5 ps at SS (195 endpoints) and hold -17.4 ps at FF (147).
+
+Sign-off (``signoff run -j 5 signoff/ftx_port_update.toml --record``, 22 min 6 s)::
+
+   OPEN  frozen       4 of 5 items passed, 106 s
+           fail logic: 13012 changes: u_packer.output_data[45] (removed), _23656_ (removed), ...
+   FAIL  electrical   9 of 13 items passed, 132 s
+           fail slew/func/SS: 13 pins over; worst u_packer.g_ring[0].g_lane[1].lane_value[7]$_DFF_P_/SI 0.4548 ns (at most 0.32)
+   FAIL  slack        33 of 36 items passed, 140 s
+           fail setup/func/SS: -0.081461 ns (at least 0), u_packer.beat_valid$_SDFF_PN0_/QN to u_packer.g_side[1].lane_value[30]$_DFF_P_/D; 195 of 13285 endpoints miss
+           fail hold/func/FF: -0.013715 ns (at least 0), in_data[174] to u_ingress.input_data[174]$_DFF_P_/D; 130 of 13285 endpoints miss
+   FAIL  clocks       7 of 12 items passed, 708 s
+           fail port_skew/func/FF/clk_link: 0.065958 ns (at most 0.04545), u_ingress.input_data[86]$_DFF_P_/CLK at 0.3017, mean 0.2358; 143 of 621 port registers over
+   PASS  drc          3 of 3 items passed, 1279 s
+   PASS  mutants      2 of 2 items passed, 1321 s
+   SIGNOFF FAIL ftx_port_update (not signed off): 24 passed; failed: slack, clocks, electrical; open: frozen
+
+LVS, equiv (against the frozen RTL synthesized with the updated kit), rtl, gatesim, IR
+drop, routing, coverage and mutants pass; the 16 figures went to ``runs/signoff.csv``.
+The two clock slew rows of the earlier update (``phy_credit_q`` at TT) were flagged with
+nothing under them and were removed; the misses above are the new rows. As on the
+earlier layout, the first round leaves the port tree's north leaves late (66.0 ps at FF)
+and setup and slew open; the rounds that closed them there are not written for this
+layout.
+
+The project's own checks on the update, as ``make signoff`` now runs them:
+
+* ``make eco-update-port``: pass (no banned instance, SRAMs and 2,521 tap cells FIXED in
+  place, die as signed, 7,282 resized cells of the same function, 292 added buffers and
+  inverters, none removed).
+* Scan shift through the partition's four chains on ``update``
+  (``make scan-shift-port PORT_VARIANT=update``): pass, every SRAM chip enable low.
+* Targets: the partition's floorplan targets on ``update`` with the frozen top
+  (``checks/targets_floorplan.tcl``): pass, SLVT 26.7% of 31,890 cells, 26.4% of the
+  whole cluster. The top's update was not built this pass, so the top's scan shift and
+  the targets on both update databases (``make signoff``'s second targets run) were not
+  run.

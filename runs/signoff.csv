@@ -35,16 +35,16 @@ ftx_port,wire_length_um,296936
 ftx_port_update,bench_nak_replay_cycles,7
 ftx_port_update,bench_nak_replay_worst_cycles,14
 ftx_port_update,bench_port_gbps,281.63
-ftx_port_update,cell_area_um2,5198.02
+ftx_port_update,cell_area_um2,5075.58
 ftx_port_update,core_area_um2,19042.9
 ftx_port_update,die_area_um2,19742.5
 ftx_port_update,excepted_endpoints,168
 ftx_port_update,exceptions,8
-ftx_port_update,hold_slack_ns,0.000557
+ftx_port_update,hold_slack_ns,-0.013715
 ftx_port_update,max_delays_ns,1
 ftx_port_update,period_ns,0.909
-ftx_port_update,power_mw,41.1244
-ftx_port_update,setup_slack_ns,0.000532
-ftx_port_update,synth_cells,27107
+ftx_port_update,power_mw,40.6255
+ftx_port_update,setup_slack_ns,-0.081461
+ftx_port_update,synth_cells,26715
 ftx_port_update,timed_endpoints,27156
-ftx_port_update,wire_length_um,304630
+ftx_port_update,wire_length_um,299069
