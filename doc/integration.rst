@@ -194,9 +194,8 @@ the netlist, SPEF and the SDC of each mode, all built from the repository by mak
 pin order above is that of the LEF. For power analysis each of the 32 SRAMs is taken
 at 3 mW, an estimate from the SRAM's typical-only model.
 
-After the late kit update the partition's ECO database is the variant ``update6``
-(``make port-update6``, the sixth round), with the same LEF and pin order; its views for
-the top come from ``make port-update-views``. The update is not signed off yet: setup
-and hold are met at every corner and mode, but one clock pin (``phy_credit_q``) is over
-the clock slew limit at the typical corner, and sign-off cannot compare the logic across
-the kit change. The SRAM figure stays at 3 mW each, as the update changes no macro.
+After the late kit update the partition's ECO database is the variant ``update``
+(``make port-update``), with the same LEF and pin order; its views for the top come from
+``make port-update-views``. The update is not signed off: after its first round setup,
+hold, data slew and port register skew are open, and sign-off cannot compare the logic
+across the kit change. The SRAM figure stays at 3 mW each, as the update changes no macro.

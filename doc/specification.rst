@@ -766,12 +766,13 @@ use a clock gate rather than a feedback mux. Flops and clock buffers are LVT. SL
 used only where timing needs it, at most 35% of cells.
 
 The port registers at the partition's north edge hang on leaf buffers of their own. The
-eight of them that one long tree net fed came late at the fast corner once routed, since
-that net's wire delay does not shrink with the corner as cell delays do; the ECO stage
-drives them from a repeater at their centre and takes them, the repeater and the two
-buffers above to SLVT, so that every port register stands within 5% of the period of
-the mean arrival at every corner. These eleven are the partition's only SLVT clock
-buffers.
+nine of them that one long tree net feeds came late at the fast corner once routed, since
+that net's wire delay does not shrink with the corner as cell delays do. The ECO stage
+drives them from an SLVT repeater at their centre and takes them to SLVT as well, which
+brings the port registers to 46.1 ps of the mean arrival at FF in port-eco-5, just over the 5% of the
+period (45.45 ps). Taking the buffers above them to SLVT too would move half the tree and
+cost setup on the fabric inputs. phy_credit_q's leaf buffer is the partition's only
+other SLVT clock buffer.
 
 Scan uses mux-D flops. Each partition has four chains, and the top has two on
 ``clk_link`` and one on ``clk_apb``, 35 in all. No chain mixes clocks or ends on the
@@ -887,12 +888,12 @@ fewer logic cells and the smaller top and cluster.
 RTL freeze
 ==========
 
-The RTL is frozen at commit dfe7789. The partition's layout of port-route-2 was
-synthesized from the RTL of commit a105eac, which differs only in how the packer reads a
-beat position (a change that Icarus needed); signoff's rtl check compares that layout
-with the frozen RTL. Coverage stood at 100% of lines and branches at both levels
-(bench-4). From the freeze on, an RTL change needs a reason from a report, a review
-finding or a failing test, written in its commit.
+The RTL is frozen at commit 5566d40, the freeze of commit dfe7789 with the packer's
+close rule mended for a failing test (a part-filled flit must close while only beats
+without TLP DWs wait). The layouts from port-route-5 and cluster-route-9 on are built
+from it. Coverage stands at 100% of lines and branches at the top (bench-5). From the
+freeze on, an RTL change needs a reason from a report, a review finding or a failing
+test, written in its commit.
 
 Late kit update
 ===============
@@ -921,19 +922,16 @@ their own, because extraction rewrites the database's wires. The equivalence che
 compares with the frozen RTL synthesized with the updated kit, since the frozen
 synthesis netlist holds xp33 cells.
 
-The extra capacitance slows the long wires from the partition's tree to the port
-registers' leaves at the north edge, which came 54 ps after the mean arrival at FF.
-The second round therefore adds one BUFx4 on every other branch of the tree, which
-brings the port registers back within 5% of the period at every corner, at the cost of
-setup on the PHY outputs, whose registers now launch later (run port-update2 in the run
-record Late kit update). The third round swaps the delay cells that slew repair had put
-on repeater sites for buffers, and bars delay cells from slew and setup repair; the
-fourth repairs setup by threshold voltage alone and meets setup at SS (run
-port-update4). The fifth adds delay cells at the hold misses; the sixth swaps the leaf
-buffers of the late PHY output registers and one hold buffer across threshold voltages,
-before the router is started, so that every wire stays, and meets setup and hold at
-every corner (run port-update6). Every ECO round keeps the SRAMs, tap cells and, at the
-top, the partitions FIXED.
+The extra capacitance slows the long wires of both trees, and the repairs that follow
+the swaps move cells and reroute their nets. On the layout before the packer's mend the
+partition's update took six rounds to meet setup and hold at every corner (port-update
+to port-update6, run record Late kit update): a buffer on every other branch of the
+tree for the port registers, buffers in place of delay cells on repeater sites, setup
+repair by threshold voltage alone, delay cells at the hold misses, and threshold-voltage
+swaps of the late PHY output registers' leaf buffers. Those rounds edit that layout's
+cells by name. On the current layout the update is its first round (``make
+port-update``): the swaps and the slew, setup and hold repairs at the new capacitance.
+Every ECO round keeps the SRAMs, tap cells and, at the top, the partitions FIXED.
 
 Model checking
 ==============
