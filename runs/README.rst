@@ -562,7 +562,7 @@ what followed.
      - ``cluster_route.rst``
    * - cluster-eco-8 on cluster-route-9
      - ftx_cluster
-     - ECO, GDS (sign-off figures, recorded); the top's run of record
+     - ECO, GDS (sign-off figures, recorded; DRC alone, pass); the top's run of record
      - -48.6
      - -226
      - -20.9

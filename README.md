@@ -20,8 +20,8 @@ among them) and misses two items by a small margin: hold at FF on `phy_credit_q`
 (-1.1 ps, with +0.7 ps of setup at SS) and port register skew at FF (46.1 ps against
 45.45 ps, the fabric input registers) (`runs/port_route.rst`, Layout of the mended RTL).
 The top's run of record is cluster-eco-8 (variant `eco`), the top's ECO on its routed run
-cluster-route-9, with the partitions FIXED: without DRC, mutants and coverage it passes
-23 checks (LVS, routing, gatesim, equiv, IR drop, port register skew and every slew among
+cluster-route-9, with the partitions FIXED: DRC passes on the drawn windows, and without
+mutants and coverage it passes 23 checks (LVS, routing, gatesim, equiv, IR drop, port register skew and every slew among
 them) and leaves open setup at SS (-48.6 ps on 14 endpoints: the ACK/NAK trunk into
 `u_port0`, the configuration link's read-back registers and seven PHY credit inputs) and
 hold at FF (-20.9 ps on 112 endpoints: the DLP inputs into the east registers and paths
@@ -68,7 +68,7 @@ routed partition, with its four SRAMs in two stacks, is in
 | mutants | 85% of 30, 70% of 20 in control | pass at both levels (sign-off `mutants`) | port-eco-5 sign-off, bench-5 |
 | coverage | 90% of lines and branches | pass at both levels (sign-off `coverage`) | port-eco-5 sign-off, bench-5 |
 | no unknown control output after reset | four-state run | none unknown | `make xcheck` |
-| sign-off | SIGNOFF PASS at both levels | ftx_port (port-eco-5): SIGNOFF FAIL, 25 checks pass (routing, DRC on the drawn windows, LVS, IR drop, equiv, rtl, gatesim, crossings, electrical, coverage, mutants among them); hold at FF (-1.1 ps, `phy_credit_q`) and port register skew at FF (46.1 ps against 45.45 ps) fail, rows in `signoff/pending`. ftx_cluster (cluster-eco-8; mutants and coverage left out, DRC in a run of its own): SIGNOFF FAIL, 23 checks pass (LVS, routing, gatesim, equiv, crossings, macros, bench, goals, IR drop, electrical among them), port register skew and clock slew pass at every corner; slack (setup at SS, hold at FF) is open and `levels` fails while the partition fails | port-eco-5 (`signoff run --record`), cluster-eco-8 (`signoff run --record`, `runs/cluster_route.rst`) |
+| sign-off | SIGNOFF PASS at both levels | ftx_port (port-eco-5): SIGNOFF FAIL, 25 checks pass (routing, DRC on the drawn windows, LVS, IR drop, equiv, rtl, gatesim, crossings, electrical, coverage, mutants among them); hold at FF (-1.1 ps, `phy_credit_q`) and port register skew at FF (46.1 ps against 45.45 ps) fail, rows in `signoff/pending`. ftx_cluster (cluster-eco-8; mutants and coverage left out, DRC in a run of its own, which passes on the drawn windows): SIGNOFF FAIL, 23 checks pass (LVS, routing, gatesim, equiv, crossings, macros, bench, goals, IR drop, electrical among them), port register skew and clock slew pass at every corner; slack (setup at SS, hold at FF) is open and `levels` fails while the partition fails | port-eco-5 (`signoff run --record`), cluster-eco-8 (`signoff run --record`, `runs/cluster_route.rst`) |
 | late kit update | no xp33 instance at any level, every target met, netlists equivalent to the frozen RTL, outlines, pins and macros unchanged | ftx_port (port-update-7, the first round on port-eco-5): no xp33 instance, SRAMs, tap cells, die and pins as signed off and FIXED (`make eco-update-port`, sign-off `frozen` pins, pin order, outline), equivalent to the frozen RTL resynthesized with the updated kit (`equiv`) and to the RTL (`rtl`), DRC, LVS, IR drop, mutants and coverage pass, scan shift through its four chains passes, SLVT 26.7%; setup -81.5 ps at SS, hold -13.7 ps at FF, slew on 13 pins and port register skew 66.0 ps at FF fail, and the frozen logic comparison is a `tool:` row; 7,282 cells resized, 292 added, 0 removed. ftx_cluster: the top's update has not been run on cluster-eco-8, so its sign-off, scan shift and the targets on both update databases are not run | port-update-7 (`signoff run signoff/ftx_port_update.toml --record`, `runs/kit_update.rst`) |
 
 The runs and their records are in `runs/` (table in `runs/README.rst`). What is not met
