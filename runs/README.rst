@@ -570,6 +570,16 @@ what followed.
      - 0 (router)
      -
      - ``cluster_route.rst``
+   * - cluster-eco-9 on cluster-route-9: the level's own constraints (variant eco2)
+     - ftx_cluster
+     - ECO, GDS (sign-off timing figures; DRC, LVS and the rest not run)
+     - -40.5
+     - -149
+     - -4.4
+     - 0
+     - 0 (router)
+     -
+     - ``cluster_route.rst``
 
 Hold is at the fast corner from the clock tree on. The figures of clock-tree and
 global-route rows are the flow's own, with placement or global-route parasitics; the

@@ -162,8 +162,10 @@ Each failing sign-off item has its row in `signoff/pending`. Beyond those:
 - The top (cluster-eco-8): setup at SS -48.6 ps on the ACK/NAK trunk into `u_port0`,
   the configuration link's read-back registers and seven PHY credit inputs; hold at FF
   -20.9 ps on 112 endpoints (DLP inputs into the east registers, paths inside the
-  slices), which the ECO, reading the routed run's constraints, did not see. The ECO can
-  read the level's own constraints (`CLUSTER_ECO_SDC`), which match sign-off's figures.
+  slices), which the ECO, reading the routed run's constraints, did not see. A variant
+  reading the level's own constraints (cluster-eco-9, `CLUSTER_ECO_SDC`) reads setup
+  -40.5 ps and hold -4.4 ps at sign-off, with port skew, clock and data slew passing;
+  DRC, LVS and the other checks were not run on it, so it is not the run of record.
   The PHY credit inputs remain a window problem: sign-off times them against the
   reference register with no reconvergence credit, so the 5% derates fall on both whole
   clock paths, and where setup at SS and hold at FF sum below zero no delay at the top
