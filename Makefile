@@ -12,8 +12,8 @@ PROJECT := $(CURDIR)
 PORT_WORK ?= $(PROJECT)/build/ftx_port
 PORT_RESULTS = $(PORT_WORK)/results/asap7/ftx_port/base
 # The partition variant that the top's views, sign-off and the project's own checks read:
-# eco2, the second ECO round on the flow's routed run (base; round eco between)
-PORT_VARIANT ?= eco2
+# eco3, the third ECO round on the flow's routed run (base; rounds eco and eco2 between)
+PORT_VARIANT ?= eco3
 # The top's variant alike: eco, the ECO round on the flow's routed run (base)
 CLUSTER_VARIANT ?= eco
 PORT_ORFS = OMP_NUM_THREADS=$(PORT_STEP_THREADS) $(MAKE) -f $(FLOW_HOME)/Makefile \
@@ -28,9 +28,9 @@ PORT_ROUTE_THREADS := 10
 PORT_ECO_THREADS := 8
 port-synth port-floorplan port-place: PORT_STEP_THREADS = $(PORT_PLACE_THREADS)
 port-cts port-route port-final: PORT_STEP_THREADS = $(PORT_ROUTE_THREADS)
-port-eco port-eco2: PORT_STEP_THREADS = $(PORT_ECO_THREADS)
+port-eco port-eco2 port-eco3: PORT_STEP_THREADS = $(PORT_ECO_THREADS)
 
-.PHONY: port-synth port-floorplan port-place port-cts port-route port-final port-eco port-eco2 port-report port-size \
+.PHONY: port-synth port-floorplan port-place port-cts port-route port-final port-eco port-eco2 port-eco3 port-report port-size \
         port-images port-route-image port-check check-floorplan check-place port-early clean-port
 
 port-synth:
@@ -90,6 +90,11 @@ port-eco:
 # The second round on the first, its edits and delay cells only
 port-eco2:
 	$(call port_eco_round,eco2,eco,eco_hold_edits.tcl,none,$(PORT_ECO_SETTINGS))
+
+# The third on the second: threshold-voltage swaps and one wider delay cell, run before
+# the incremental global route starts so that the swapped cells keep their wires
+port-eco3:
+	$(call port_eco_round,eco3,eco2,eco_window_edits.tcl,none,$(PORT_ECO_SETTINGS) ECO_PRE_BEFORE_GRT=1)
 
 PORT_ECO_SETTINGS = ECO_SDC=$(PROJECT)/flow/ftx_port/func.sdc ECO_PIN_ACCESS=session \
   ECO_REROUTE_PINS=$(PROJECT)/flow/ftx_port/eco_reroute_pins.txt
@@ -204,6 +209,7 @@ signoff-port-route:
 signoff-port: signoff-port-route
 	$(MAKE) -j1 port-eco
 	$(MAKE) -j1 port-eco2
+	$(MAKE) -j1 port-eco3
 	$(MAKE) -j1 port-views
 
 signoff-cluster-route: signoff-port-route
