@@ -13,7 +13,7 @@ $(KIT_UPDATE_DIR)/manifest.json: eco/kit_update/derive_kit.py
 	python3 eco/kit_update/derive_kit.py --platform $(KIT_UPDATE_PLATFORM) --out $(KIT_UPDATE_DIR)
 
 # Partition: every xp33 cell to its next drive, then slew, setup and hold repair at the
-# new capacitance, on the signed database (eco2). The pins whose shapes stay keep
+# new capacitance, on the signed database (eco3). The pins whose shapes stay keep
 # their wires, and the wider cells move with no free site beside them. As in the top's
 # ECO, every net of an instance on a changed net is routed again, with the nets of the
 # pins that earlier attempts stopped on (reroute_pins_port.txt).
@@ -46,7 +46,7 @@ endef
 port-update: PORT_STEP_THREADS = 8
 
 port-update: kit-update
-	$(call port_update_round,update,eco2,$(PROJECT)/eco/kit_update/swap_banned.tcl,$(PORT_ECO_SETUP_SLACK_MARGIN))
+	$(call port_update_round,update,eco3,$(PROJECT)/eco/kit_update/swap_banned.tcl,$(PORT_ECO_SETUP_SLACK_MARGIN))
 
 # The frozen RTL synthesized with the updated kit, for the equivalence check: the frozen
 # synthesis netlist holds xp33 cells, which the updated kit's Liberty lacks.
@@ -68,7 +68,7 @@ port-update-views:
 # It starts from the top's own ECO (clock leaves, the south east registers' delay),
 # and a cell swapped to another threshold voltage keeps its wires and place (only
 # routing and cut layer shapes are compared: the kit's flavours differ in implant).
-CLUSTER_UPDATE_BASE ?= eco
+CLUSTER_UPDATE_BASE ?= eco3
 CLUSTER_UPDATE_VARIANT := update
 # 6 threads, as cluster-update-3 ran
 CLUSTER_UPDATE_THREADS := 6

@@ -1,10 +1,10 @@
 # The transmit cluster: eight port partitions and the top's own logic
 include = ["signoff/ftx_cluster_common.toml"]
 
-# base: the flow's routed run; eco: the same run after the ECO stage (make cluster-eco),
-# the run of record
+# base: the flow's routed run; eco2: after the ECO stage (make cluster-eco); eco3: after
+# its second round of threshold-voltage swaps (make cluster-eco-vt), the run of record
 [vars]
-variant = "eco"
+variant = "eco3"
 
 [files]
 synth = "build/ftx_cluster/results/asap7/ftx_cluster/base/1_2_yosys.v"

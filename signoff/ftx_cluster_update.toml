@@ -5,7 +5,7 @@ name = "ftx_cluster_update"
 
 [vars]
 variant = "update"
-start = "eco"
+start = "eco3"
 
 [files]
 # the frozen RTL synthesized with the updated kit (make cluster-update-synth)

@@ -1,5 +1,5 @@
 # The port transmitter partition after the late kit update (make port-update), an ECO
-# on the signed database (eco2)
+# on the signed database (eco3)
 include = ["signoff/ftx_port_common.toml"]
 name = "ftx_port_update"
 
@@ -79,5 +79,5 @@ rcx = "build/kit_update/rcx_patterns.rules"
 
 # Logic, pins and outline as signed off; cells are resized, added and moved
 [frozen]
-start = "build/ftx_port/results/asap7/ftx_port/eco2/6_final.odb"
+start = "build/ftx_port/results/asap7/ftx_port/eco3/6_final.odb"
 keep = ["logic", "ports", "pins", "pin_order", "outline"]

@@ -117,26 +117,39 @@ cluster-drt: | $(CLUSTER_VIEW_FILES)
 cluster-final: | $(CLUSTER_VIEW_FILES) $(CLUSTER_VIEWS)/ftx_port.gds
 	$(CLUSTER_ORFS) finish
 
-# Timing, slew and routing ECO on the routed top against the partition views of the
-# top's copy, a flow variant of its own (flow/lib/eco.tcl), then the flow's fill, final
-# report and merged GDS
+# Timing, slew and routing ECO on the routed top, a flow variant of its own
+# (flow/lib/eco.tcl), then the flow's fill, final report and merged GDS
 # The top's edits (flow/ftx_cluster/eco_top.tcl: the south east registers' delay, smaller
 # delay cells near setup misses, delay cells at hold misses), then slew and setup repair
-# to a 5 ps margin. New cells beside a pin that has lost its access points move away.
-# Every net of an instance on a changed net is routed again, and the nets of the pins
-# that earlier attempts stopped on (eco_reroute_pins.txt).
+# to a 5 ps margin, with the level's own constraints (flow.sdc). New cells beside a pin
+# that has lost its access points move away. Every net of an instance on a changed net is
+# routed again, and the nets of the pins that earlier attempts stopped on
+# (eco_reroute_pins.txt).
+# It runs (cluster-eco-9) against the views of the partition's second round (eco2), in a
+# copy of their own, so that the partition's third round and the top's ECO can run side by
+# side; the round after it reads the signed partition's views.
 # CLUSTER_ECO_FROM names the routed variant it starts from, CLUSTER_ECO_VARIANT its own.
 CLUSTER_ECO_FROM ?= base
-CLUSTER_ECO_VARIANT ?= eco
+CLUSTER_ECO_VARIANT ?= eco2
 CLUSTER_ECO_RESULTS = $(CLUSTER_WORK)/results/asap7/ftx_cluster/$(CLUSTER_ECO_VARIANT)
 CLUSTER_ECO_REPAIRS ?= design setup
 # CLUSTER_ECO_SDC: the level's own constraints in place of the routed run's (ECO_SDC of
-# eco.tcl); CLUSTER_ECO_EAST_BUFFER=0 leaves out eco_top.tcl's buffer ahead of the south
-# east registers. The run of record (cluster-eco-5) ran with neither.
-CLUSTER_ECO_SDC ?=
+# eco.tcl), empty for the routed run's (cluster-eco-8, variant eco); CLUSTER_ECO_EAST_BUFFER=0
+# leaves out eco_top.tcl's buffer ahead of the south east registers.
+CLUSTER_ECO_SDC ?= $(PROJECT)/flow/ftx_cluster/flow.sdc
 CLUSTER_ECO_EAST_BUFFER ?= 1
 CLUSTER_ECO_SETUP_SLACK_MARGIN ?= 5
-cluster-eco: | $(CLUSTER_VIEW_FILES) $(CLUSTER_VIEWS)/ftx_port.gds
+CLUSTER_ECO_PORT_VARIANT := eco2
+PORT_ECO_VIEWS = $(PORT_WORK)/views_$(CLUSTER_ECO_PORT_VARIANT)
+CLUSTER_ECO_VIEWS = $(PROJECT)/build/ftx_cluster_views_$(CLUSTER_ECO_PORT_VARIANT)
+
+.PHONY: cluster-eco-views cluster-eco-vt
+cluster-eco-views:
+	$(MAKE) cluster-views PORT_VARIANT=$(CLUSTER_ECO_PORT_VARIANT) PORT_VIEWS=$(PORT_ECO_VIEWS) \
+	  CLUSTER_VIEWS=$(CLUSTER_ECO_VIEWS)
+
+cluster-eco: CLUSTER_VIEWS = $(CLUSTER_ECO_VIEWS)
+cluster-eco: cluster-eco-views
 	$(CLUSTER_ORFS) FLOW_VARIANT=$(CLUSTER_ECO_VARIANT) run RUN_SCRIPT=$(PROJECT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_BASE=$(CLUSTER_WORK)/results/asap7/ftx_cluster/$(CLUSTER_ECO_FROM) \
 	  ECO_DRC_REPORT=$(CLUSTER_WORK)/reports/asap7/ftx_cluster/$(CLUSTER_ECO_FROM)/5_route_drc.rpt \
@@ -148,6 +161,22 @@ cluster-eco: | $(CLUSTER_VIEW_FILES) $(CLUSTER_VIEWS)/ftx_port.gds
 	  ECO_REPEATER_DONT_USE='HB*'
 	$(CLUSTER_ORFS) FLOW_VARIANT=$(CLUSTER_ECO_VARIANT) do-finish do-gds
 	$(CLUSTER_ORFS) FLOW_VARIANT=$(CLUSTER_ECO_VARIANT) run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl RUN_LOG_NAME_STEM=net_names
+
+# A second round on the first (variant eco3, cluster-eco-10): threshold-voltage swaps only
+# (flow/ftx_cluster/eco_top_vt.tcl), run before the incremental global route starts, so
+# that every cell keeps its place and every net its wires; no repair. Against the signed
+# partition's views (the top's copy, 'make cluster-views').
+CLUSTER_VT_VARIANT := eco3
+cluster-eco-vt: CLUSTER_STEP_THREADS = $(CLUSTER_ECO_THREADS)
+cluster-eco-vt: | $(CLUSTER_VIEW_FILES) $(CLUSTER_VIEWS)/ftx_port.gds
+	$(CLUSTER_ORFS) FLOW_VARIANT=$(CLUSTER_VT_VARIANT) run RUN_SCRIPT=$(PROJECT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_BASE=$(CLUSTER_ECO_RESULTS) \
+	  ECO_DRC_REPORT=$(CLUSTER_WORK)/reports/asap7/ftx_cluster/$(CLUSTER_ECO_VARIANT)/5_route_drc.rpt \
+	  ECO_GRT_TCL=$(PROJECT)/flow/ftx_cluster/global_route.tcl \
+	  ECO_PRE_TCL=$(PROJECT)/flow/ftx_cluster/eco_top_vt.tcl ECO_REPAIRS=none ECO_PRE_BEFORE_GRT=1 \
+	  ECO_SDC=$(CLUSTER_ECO_SDC)
+	$(CLUSTER_ORFS) FLOW_VARIANT=$(CLUSTER_VT_VARIANT) do-finish do-gds
+	$(CLUSTER_ORFS) FLOW_VARIANT=$(CLUSTER_VT_VARIANT) run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl RUN_LOG_NAME_STEM=net_names
 
 # Nets that share a name with an instance, renamed in the final database in place
 # (flow/lib/net_names.tcl); the tree stage names its delay nets apart from cluster-route-6 on
