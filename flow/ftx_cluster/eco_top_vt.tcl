@@ -20,6 +20,12 @@
 #     inputs alone, with no setup miss elsewhere at any corner in either mode.
 # The PHY credit inputs are the partition's window (eco_window_edits.tcl of the
 # partition's third round), read by this round through the signed partition's views.
+# With those views the swaps above leave setup at SS -0.6 ps on u_port0/phy_credit alone
+# (port 0's clock pin is the earliest of the eight), hold at FF +0.8 ps. One of the four
+# delay buffers ahead of u_port0's clock pin, u_port0_delay11816, from LVT to RVT brings
+# that pin later: u_port0/phy_credit +6.1 ps setup at SS and +2.8 ps hold at FF; worst
+# setup then +0.9 ps at SS (u_port5/phy_credit), worst hold +0.8 ps at FF, no other
+# endpoint under zero at SS, TT or FF.
 # Each swap keeps the cell's footprint, pins and wires.
 
 proc vt_swap {name from to} {
@@ -109,6 +115,14 @@ set hold_swaps {
   {_4222_} INVxp33_ASAP7_75t_SL INVxp33_ASAP7_75t_L
 }
 
+# Port 0's clock pin, later
+set clock_swaps {
+  {u_port0_delay11816} BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R
+}
+
+foreach {name from to} $clock_swaps {
+  vt_swap $name $from $to
+}
 foreach {name from to} $setup_swaps {
   vt_swap $name $from $to
 }
