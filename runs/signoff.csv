@@ -19,15 +19,15 @@ ftx_cluster,wire_length_um,305275
 ftx_port,bench_nak_replay_cycles,7
 ftx_port,bench_nak_replay_worst_cycles,14
 ftx_port,bench_port_gbps,281.63
-ftx_port,cell_area_um2,4948.83
+ftx_port,cell_area_um2,4948.85
 ftx_port,core_area_um2,19042.9
 ftx_port,die_area_um2,19742.5
 ftx_port,excepted_endpoints,168
 ftx_port,exceptions,8
-ftx_port,hold_slack_ns,-0.001094
+ftx_port,hold_slack_ns,0.003706
 ftx_port,max_delays_ns,1
 ftx_port,period_ns,0.909
-ftx_port,power_mw,39.8878
+ftx_port,power_mw,39.9003
 ftx_port,setup_slack_ns,0.000686
 ftx_port,synth_cells,26489
 ftx_port,timed_endpoints,27156
