@@ -580,6 +580,16 @@ what followed.
      - 0 (router)
      -
      - ``cluster_route.rst``
+   * - port-eco-6 on port-eco-5 (variant eco3)
+     - ftx_port
+     - ECO round 3, GDS (sign-off figures, recorded, SIGNOFF PASS); variant of record
+     - +0.7
+     - 0
+     - +3.7
+     - 0
+     - 0 (router)
+     -
+     - ``port_route.rst``
 
 Hold is at the fast corner from the clock tree on. The figures of clock-tree and
 global-route rows are the flow's own, with placement or global-route parasitics; the
