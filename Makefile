@@ -225,6 +225,7 @@ signoff-cluster: signoff-cluster-route signoff-port
 
 signoff-port-update: signoff-port
 	$(MAKE) -j1 port-update
+	$(MAKE) -j1 port-update2
 	$(MAKE) -j1 port-update-synth
 	$(MAKE) -j1 port-update-views
 

@@ -3,7 +3,7 @@
 KIT_UPDATE_DIR = $(PROJECT)/build/kit_update
 KIT_UPDATE_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
-.PHONY: kit-update port-update port-update-synth port-update-views cluster-update cluster-update-synth
+.PHONY: kit-update port-update port-update2 port-update-synth port-update-views cluster-update cluster-update-synth
 
 # The derived kit: Liberty without xp33 cells, rules and layer RC at 1.15 times the
 # capacitance on M1 to M7
@@ -48,6 +48,24 @@ port-update: PORT_STEP_THREADS = 8
 port-update: kit-update
 	$(call port_update_round,update,eco3,$(PROJECT)/eco/kit_update/swap_banned.tcl,$(PORT_ECO_SETUP_SLACK_MARGIN))
 
+# The second round on the first (port-update-9, variant update2): threshold-voltage swaps
+# only (eco/kit_update/update_vt.tcl), chosen on the first round's sign-off parasitics,
+# before the incremental global route starts, so that every cell keeps its place and
+# every net its wires; no repair, no detailed routing. It reads the updated kit's Liberty
+# and the first round's own extraction with the updated rules.
+port-update2: PORT_STEP_THREADS = 8
+port-update2: kit-update
+	$(PORT_ORFS) KIT_UPDATE=$(KIT_UPDATE_DIR) LIB_DIR=$(KIT_UPDATE_PLATFORM)/lib/NLDM FLOW_VARIANT=update2 \
+	  run RUN_SCRIPT=$(PROJECT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_BASE=$(PORT_WORK)/results/asap7/ftx_port/update \
+	  ECO_DRC_REPORT=$(PORT_WORK)/reports/asap7/ftx_port/update/5_route_drc.rpt \
+	  ECO_GRT_TCL=$(PROJECT)/flow/ftx_port/global_route.tcl \
+	  ECO_PRE_TCL=$(PROJECT)/eco/kit_update/update_vt.tcl ECO_REPAIRS=none ECO_PRE_BEFORE_GRT=1 \
+	  ECO_SDC=$(PROJECT)/flow/ftx_port/func.sdc ECO_FOOTPRINT=routing
+	$(PORT_ORFS) KIT_UPDATE=$(KIT_UPDATE_DIR) FLOW_VARIANT=update2 do-finish do-gds
+	$(PORT_ORFS) KIT_UPDATE=$(KIT_UPDATE_DIR) FLOW_VARIANT=update2 run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl \
+	  RUN_LOG_NAME_STEM=net_names
+
 # The frozen RTL synthesized with the updated kit, for the equivalence check: the frozen
 # synthesis netlist holds xp33 cells, which the updated kit's Liberty lacks.
 port-update-synth: kit-update
@@ -55,7 +73,7 @@ port-update-synth: kit-update
 
 # Partition views from the update's last round, for the top (the LEF is the signed
 # one's: pins and outline are kept)
-PORT_UPDATE_VARIANT ?= update
+PORT_UPDATE_VARIANT ?= update2
 PORT_UPDATE_VIEWS = $(PORT_WORK)/views_update
 CLUSTER_UPDATE_VIEWS = $(PROJECT)/build/ftx_cluster_views_update
 port-update-views:
