@@ -2,20 +2,20 @@ name,figure,value
 ftx_cluster,bench_nak_replay_cycles,7
 ftx_cluster,bench_nak_replay_worst_cycles,14
 ftx_cluster,bench_port_gbps,281.63
-ftx_cluster,cell_area_um2,5095.08
+ftx_cluster,cell_area_um2,5063.46
 ftx_cluster,core_area_um2,182282
 ftx_cluster,die_area_um2,182794
 ftx_cluster,excepted_endpoints,1056
 ftx_cluster,exceptions,22
-ftx_cluster,hold_slack_ns,0.000766
+ftx_cluster,hold_slack_ns,-0.020892
 ftx_cluster,max_delays_ns,13.409
 ftx_cluster,multicycles,21
 ftx_cluster,period_ns,0.909
-ftx_cluster,power_mw,341.776
-ftx_cluster,setup_slack_ns,0.000931
+ftx_cluster,power_mw,341.564
+ftx_cluster,setup_slack_ns,-0.048615
 ftx_cluster,synth_cells,21059
 ftx_cluster,timed_endpoints,38432
-ftx_cluster,wire_length_um,305986
+ftx_cluster,wire_length_um,305275
 ftx_port,bench_nak_replay_cycles,7
 ftx_port,bench_nak_replay_worst_cycles,14
 ftx_port,bench_port_gbps,281.63
@@ -35,16 +35,16 @@ ftx_port,wire_length_um,296936
 ftx_port_update,bench_nak_replay_cycles,7
 ftx_port_update,bench_nak_replay_worst_cycles,14
 ftx_port_update,bench_port_gbps,281.63
-ftx_port_update,cell_area_um2,5075.58
+ftx_port_update,cell_area_um2,5075.44
 ftx_port_update,core_area_um2,19042.9
 ftx_port_update,die_area_um2,19742.5
 ftx_port_update,excepted_endpoints,168
 ftx_port_update,exceptions,8
-ftx_port_update,hold_slack_ns,-0.013715
+ftx_port_update,hold_slack_ns,-0.009376
 ftx_port_update,max_delays_ns,1
 ftx_port_update,period_ns,0.909
-ftx_port_update,power_mw,40.6255
-ftx_port_update,setup_slack_ns,-0.081461
+ftx_port_update,power_mw,40.6537
+ftx_port_update,setup_slack_ns,-0.035292
 ftx_port_update,synth_cells,26715
 ftx_port_update,timed_endpoints,27156
-ftx_port_update,wire_length_um,299069
+ftx_port_update,wire_length_um,299123
