@@ -687,3 +687,66 @@ The project's own checks on the update, as ``make signoff`` now runs them:
   whole cluster. The top's update was not built this pass, so the top's scan shift and
   the targets on both update databases (``make signoff``'s second targets run) were not
   run.
+
+The update on the signed partition (port-update-8 and port-update-9)
+-------------------------------------------------------------------
+
+The partition's third round (port-eco-6, variant ``eco3``) is signed off, and the update
+starts from it (``make port-update``, variant ``update``, 8 threads, 31 min 10 s beside
+the partition's sign-off): 7,201 xp33 cells swapped (2,150 of them wider), slew repair
+(35 resized, 242 buffers), setup repair (43 resized, 27 of them by threshold voltage),
+50 hold buffers; 6,504 cells legalized; with ``ECO_PIN_ACCESS`` 1 every net was routed
+again (32,046 nets; 10,725, 1,800, 1,316, 44, 10, 10 and 0 markers). This is
+port-update-8. Its sign-off (``signoff run -j 3 signoff/ftx_port_update.toml --record``,
+29 min 31 s beside three other runs)::
+
+   FAIL  electrical   (stale rows: slew at FF passes; slew at SS 8 pins over, u_packer.g_ring[0].g_lane[1].lane_value[7]/SI 464.6 ps)
+   OPEN  slack        setup/func/SS -0.090398 ns, u_packer.beat_valid$_SDFF_PN0_/QN to u_packer.g_side[1].lane_value[30]$_DFF_P_/D; 166 of 13285 endpoints miss
+                      hold/func/FF -0.014263 ns, in_data[189] to u_ingress.input_data[189]$_DFF_P_/D; 99 of 13285 endpoints miss
+   OPEN  clocks       port_skew/func/SS 46.4 ps, TT 54.5 ps, FF 61.2 ps (u_ingress.input_data[86]; 10, 143, 143 of 621 over)
+   OPEN  frozen       logic: 13012 changes (the tool row)
+   PASS  drc, lvs, equiv, rtl, gatesim, routing, ir, coverage, mutants and the rest
+   SIGNOFF FAIL ftx_port_update (not signed off): 24 passed; failed: electrical; open: frozen, slack, clocks
+
+The second round (port-update-9, variant ``update2``, ``make port-update2``,
+``eco/kit_update/update_vt.tcl``) swaps threshold voltage only. The swaps were chosen by
+``flow/lib/vt_whatif.tcl`` on port-update-8's sign-off parasitics and constraints, one
+corner a session, which read sign-off's -90.4 ps and -14.3 ps: every cell on the worst
+path into each endpoint within 3 ps of a setup miss to SLVT (delay cells and the
+capturing register excepted; 320 cells for 196 endpoints, then 28 more in a second pass
+with the first lists applied), and every buffer and delay cell on the worst path into
+each endpoint within 1 ps of a hold miss one step up (100 cells for 103 endpoints, 87 of
+them input delay cells HB3xp67 from LVT to RVT). The list is
+``eco/kit_update/update2_swaps.txt``. In sta the swaps read setup -35.3 ps at SS
+(8 endpoints) and hold -9.4 ps at FF (80), with nothing under zero at TT or in shift
+mode at SS and TT. They ran before the incremental global route; every net kept its
+wires and detailed routing was skipped; 5 min 58 s to the GDS.
+
+Sign-off of port-update-9 (``signoff run -j 4 signoff/ftx_port_update.toml --record``,
+with the two stale slew rows removed and the rows rewritten afterwards to its figures;
+22 minutes)::
+
+   OPEN  frozen       logic: 13012 changes (the tool row)
+   OPEN  electrical   slew/func/SS: 6 pins over; worst u_packer.g_ring[0].g_lane[1].lane_value[7]$_DFF_P_/SI 0.4646 ns, wire9279/Y 0.4616 ns
+   OPEN  slack        setup/func/SS: -0.035292 ns, u_packer.to_end[2]$_SDFFE_PP0P_/QN to u_packer.g_side[1].lane_value[30]$_DFF_P_/D; 8 of 13285 endpoints miss
+                      hold/func/FF: -0.009376 ns, in_data[189] to u_ingress.input_data[189]$_DFF_P_/D; 80 of 13285 endpoints miss
+   OPEN  clocks       port_skew/func/SS 46.4 ps, TT 54.5 ps, FF 61.2 ps (as in port-update-8)
+   PASS  drc          3 of 3 items passed, 1279 s
+   PASS  mutants      2 of 2 items passed, 1316 s
+   SIGNOFF OPEN ftx_port_update (not signed off): 24 passed; open: frozen, slack, clocks, electrical
+
+=====================================  ===================  ===================
+Item                                   port-update-8        port-update-9
+=====================================  ===================  ===================
+setup, SS                              -90.4 ps, 166 ends   -35.3 ps, 8 ends
+hold, FF                               -14.3 ps, 99 ends    -9.4 ps, 80 ends
+port register skew, SS / TT / FF       46.4 / 54.5 / 61.2   46.4 / 54.5 / 61.2
+data slew, SS                          8 pins               6 pins
+=====================================  ===================  ===================
+
+The rest needs cells placed and routed: the setup paths have every cell in SLVT but
+their delay cells; the hold misses need more delay on the fabric inputs, whose port
+registers sit late on the port tree's north leaves, which the extra capacitance slows
+(the same leaves set the port skew); the slew pins are a long scan link and its
+repeater. port-update-9 is the update's variant of record (``PORT_UPDATE_VARIANT``
+update2), and the top's update reads its views at sign-off.
