@@ -88,6 +88,10 @@ port-update-views:
 # routing and cut layer shapes are compared: the kit's flavours differ in implant).
 CLUSTER_UPDATE_BASE ?= eco3
 CLUSTER_UPDATE_VARIANT := update
+# Free sites on either side of a new or moved cell. With none (as cluster-update-3 ran)
+# the router's violations on cluster-eco-10 stayed at 1,234 from its eighth pass on
+# (cluster-update-4, stopped in the eleventh, shorts on M2 the most).
+CLUSTER_UPDATE_PADDING ?= 1
 # 6 threads, as cluster-update-3 ran
 CLUSTER_UPDATE_THREADS := 6
 CLUSTER_UPDATE_ORFS = OMP_NUM_THREADS=$(CLUSTER_UPDATE_THREADS) $(MAKE) -f $(FLOW_HOME)/Makefile \
@@ -104,7 +108,7 @@ cluster-update: kit-update
 	  ECO_GRT_TCL=$(PROJECT)/flow/ftx_cluster/global_route.tcl \
 	  ECO_PRE_TCL=$(PROJECT)/eco/kit_update/swap_banned.tcl ECO_REPAIRS='design setup hold' \
 	  ECO_SETUP_SLACK_MARGIN=$(CLUSTER_ECO_SETUP_SLACK_MARGIN) \
-	  ECO_SPEF=$(CLUSTER_UPDATE_SPEF) ECO_FOOTPRINT=routing ECO_PADDING=0 ECO_REROUTE_INSTANCES=1 ECO_PIN_ACCESS=1 \
+	  ECO_SPEF=$(CLUSTER_UPDATE_SPEF) ECO_FOOTPRINT=routing ECO_PADDING=$(CLUSTER_UPDATE_PADDING) ECO_REROUTE_INSTANCES=1 ECO_PIN_ACCESS=1 \
 	  ECO_REPEATER_DONT_USE='HB*'
 	$(CLUSTER_UPDATE_ORFS) FLOW_VARIANT=update do-finish do-gds
 	$(CLUSTER_UPDATE_ORFS) FLOW_VARIANT=update run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl RUN_LOG_NAME_STEM=net_names
