@@ -194,8 +194,9 @@ the netlist, SPEF and the SDC of each mode, all built from the repository by mak
 pin order above is that of the LEF. For power analysis each of the 32 SRAMs is taken
 at 3 mW, an estimate from the SRAM's typical-only model.
 
-After the late kit update the partition's ECO database is the variant ``update``
-(``make port-update``), with the same LEF and pin order; its views for the top come from
-``make port-update-views``. The update is not signed off: after its first round setup,
-hold, data slew and port register skew are open, and sign-off cannot compare the logic
-across the kit change. The SRAM figure stays at 3 mW each, as the update changes no macro.
+After the late kit update the partition's ECO database is the variant ``update2``
+(``make port-update port-update2``), with the same LEF and pin order; its views for the
+top come from ``make port-update-views``. The update is not signed off: after its second
+round setup at SS (-35.3 ps), hold at FF (-9.4 ps), data slew on six pins and port
+register skew (61.2 ps at FF) are open, and sign-off cannot compare the logic across the
+kit change. The SRAM figure stays at 3 mW each, as the update changes no macro.

@@ -768,11 +768,13 @@ used only where timing needs it, at most 35% of cells.
 The port registers at the partition's north edge hang on leaf buffers of their own. The
 nine of them that one long tree net feeds came late at the fast corner once routed, since
 that net's wire delay does not shrink with the corner as cell delays do. The ECO stage
-drives them from an SLVT repeater at their centre and takes them to SLVT as well, which
-brings the port registers to 46.1 ps of the mean arrival at FF in port-eco-5, just over the 5% of the
-period (45.45 ps). Taking the buffers above them to SLVT too would move half the tree and
-cost setup on the fabric inputs. phy_credit_q's leaf buffer is the partition's only
-other SLVT clock buffer.
+drives them from an SLVT repeater at their centre and takes them to SLVT as well, and its
+third round takes the branch buffer above them (``clkbuf_2_3_0``) to SLVT too, which
+brings the port registers to 42.8 ps of the mean arrival at FF in port-eco-6, under the
+5% of the period (45.45 ps). The one fabric input that this cost setup at SS
+(``u_ingress.head_framing[1]``) has its path in SLVT. Taking the buffer above that one
+(``clkbuf_1_1_0``) to SLVT as well would move half the tree. phy_credit_q's leaf buffer
+is the partition's only other SLVT clock buffer.
 
 Scan uses mux-D flops. Each partition has four chains, and the top has two on
 ``clk_link`` and one on ``clk_apb``, 35 in all. No chain mixes clocks or ends on the
@@ -929,9 +931,12 @@ to port-update6, run record Late kit update): a buffer on every other branch of 
 tree for the port registers, buffers in place of delay cells on repeater sites, setup
 repair by threshold voltage alone, delay cells at the hold misses, and threshold-voltage
 swaps of the late PHY output registers' leaf buffers. Those rounds edit that layout's
-cells by name. On the current layout the update is its first round (``make
-port-update``): the swaps and the slew, setup and hold repairs at the new capacitance.
-Every ECO round keeps the SRAMs, tap cells and, at the top, the partitions FIXED.
+cells by name. On the current layout the partition's update takes two rounds: the first
+(``make port-update``) makes the swaps and the slew, setup and hold repairs at the new
+capacitance; the second (``make port-update2``) takes the cells on the paths that still
+miss to another threshold voltage, chosen on the first round's sign-off parasitics, and
+keeps every wire. Every ECO round keeps the SRAMs, tap cells and, at the top, the
+partitions FIXED.
 
 Model checking
 ==============
