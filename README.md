@@ -8,8 +8,9 @@ SRAMs until the link partner acknowledges it, replays individually NAKed flits, 
 stamps the DLP and a CRC-64 on every flit on its way to the PHY. The top holds the
 fabric retiming slices, the ACK/NAK and DLP registers, and the APB register block.
 
-Both levels of the frozen design are signed off: `signoff run` reads SIGNOFF PASS for
-`ftx_port` (port-eco-6) and for `ftx_cluster` (cluster-eco-10). The packer's close rule
+The partition of the frozen design is signed off: `signoff run` reads SIGNOFF PASS for
+`ftx_port` (port-eco-6). The top (cluster-eco-10) passes every check but DRC in one run;
+its full run with DRC has not ended. The packer's close rule
 was mended after the freeze (a part-filled flit now closes while only beats without TLP
 DWs wait), so both levels were laid out again from the mended RTL, and the layouts signed
 before the mend (port-eco-3, cluster-eco-5) no longer match it.
@@ -25,8 +26,8 @@ The top's run of record is cluster-eco-10 (variant `eco3`), a round of threshold
 swaps on the top's ECO (cluster-eco-9, variant `eco2`, which reads the level's own
 constraints) on its routed run cluster-route-9, with the partitions FIXED: setup +0.9 ps
 at SS (the PHY credit input of port 5), hold +0.8 ps at FF, port register skew and every
-slew pass, as do DRC on the drawn windows, LVS, mutants, coverage and `levels`
-(`runs/cluster_route.rst`, cluster-eco-10).
+slew pass, as do LVS, mutants, coverage and `levels` (`runs/cluster_route.rst`,
+cluster-eco-10).
 
 The late kit update (xp33 cells banned, 15% more wire capacitance on M1 to M7) is taken
 as an ECO on the signed databases, and is not signed off. At the partition it takes two
