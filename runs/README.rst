@@ -590,6 +590,46 @@ what followed.
      - 0 (router)
      -
      - ``port_route.rst``
+   * - cluster-eco-10 on cluster-eco-9 (variant eco3)
+     - ftx_cluster
+     - ECO round 2, threshold-voltage swaps, GDS (sign-off figures, recorded); the top's run of record
+     - +0.9
+     - 0
+     - +0.8
+     - 0
+     - 0 (no net routed again)
+     -
+     - ``cluster_route.rst``
+   * - port-update-8 on port-eco-6 (variant update)
+     - ftx_port
+     - kit update round 1, GDS (sign-off figures)
+     - -90.4
+     - -3,631
+     - -14.3
+     - 0
+     - 0 (router)
+     -
+     - ``kit_update.rst``
+   * - port-update-9 on port-update-8 (variant update2)
+     - ftx_port
+     - kit update round 2, threshold-voltage swaps, GDS (sign-off figures, recorded); the update's variant of record
+     - -35.3
+     - -147
+     - -9.4
+     - 0
+     - 0 (no net routed again)
+     -
+     - ``kit_update.rst``
+   * - cluster-update-4 on cluster-eco-10 (variant update; stopped)
+     - ftx_cluster
+     - kit update ECO, detailed route stopped in its eleventh pass at 1,234 violations
+     -
+     -
+     -
+     -
+     - 1,234 (router)
+     -
+     - ``kit_update.rst``
 
 Hold is at the fast corner from the clock tree on. The figures of clock-tree and
 global-route rows are the flow's own, with placement or global-route parasitics; the
