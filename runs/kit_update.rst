@@ -750,3 +750,17 @@ registers sit late on the port tree's north leaves, which the extra capacitance 
 (the same leaves set the port skew); the slew pins are a long scan link and its
 repeater. port-update-9 is the update's variant of record (``PORT_UPDATE_VARIANT``
 update2), and the top's update reads its views at sign-off.
+
+The top's update on cluster-eco-10 (cluster-update-4, stopped)
+--------------------------------------------------------------
+
+``make cluster-update`` on cluster-eco-10 (variant ``eco3``) against port-update-8's views
+(``update``), 6 threads, with no free site beside moved cells (``ECO_PADDING`` 0, as
+cluster-update-3 ran): 4,488 cells legalized, 24,916 nets changed or on changed
+instances, and with pin access checked in the session every net routed again. The
+router's violations went 14,657, 2,789, 2,290, 1,374, 1,318, 1,279, 1,263, then 1,234
+in the eighth, ninth and tenth passes (shorts on M2 the most, 429; end-of-line keep-out
+on M2 and M4), about 6 minutes a pass. It was stopped in the eleventh pass, since
+cluster-update-3 had ended clean in seven. The next attempt keeps one free site beside
+each new or moved cell (``CLUSTER_UPDATE_PADDING`` 1), as the top's own ECO does, and
+reads port-update-9's views (``make port-update-views`` with ``update2``).
