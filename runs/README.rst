@@ -592,7 +592,7 @@ what followed.
      - ``port_route.rst``
    * - cluster-eco-10 on cluster-eco-9 (variant eco3)
      - ftx_cluster
-     - ECO round 2, threshold-voltage swaps, GDS (sign-off figures, recorded); the top's run of record
+     - ECO round 2, threshold-voltage swaps, GDS (sign-off figures, recorded, SIGNOFF PASS); the top's run of record
      - +0.9
      - 0
      - +0.8
