@@ -764,3 +764,30 @@ on M2 and M4), about 6 minutes a pass. It was stopped in the eleventh pass, sinc
 cluster-update-3 had ended clean in seven. The next attempt keeps one free site beside
 each new or moved cell (``CLUSTER_UPDATE_PADDING`` 1), as the top's own ECO does, and
 reads port-update-9's views (``make port-update-views`` with ``update2``).
+
+The top's update on cluster-eco-10, second attempt (cluster-update-5, stopped)
+------------------------------------------------------------------------------
+
+``make port-update-views`` with ``update2`` (port-update-9's views), then ``make
+cluster-update`` with one free site beside each new or moved cell, 6 threads: 4,327
+cells legalized, 24,495 nets routed again (every net, as the pin access check in the
+session takes the wires off). The router's violations went 17,197, 3,517, 2,932, 1,658,
+1,576, 1,541 (end-of-line keep-out on M2 and M4 and shorts on M2 the most), the same
+stall as cluster-update-4's a few hundred higher. It was stopped there, for lack of time
+to route on. The free site beside moved cells is not what stalls the router. Seen in the
+ECO session's log: the legalization of the 4,327 cells moved them 0.3 um on average and
+17.3 um at most, yet read the half-perimeter wire length 7% longer (291,842 um before,
+313,212 um after), where cluster-eco-9's legalization of 414 cells read no change; this
+was not followed further. Where the markers lie was not read, since the router writes its report only at its end; the next
+step is to stop the router after a set number of passes
+(``detailed_route -droute_end_iter``), read that report and the congestion at the
+markers, and find what differs from cluster-update-3, which ended clean.
+
+So on the current layout the top's update has no routed database: its sign-off, the
+top's ``make eco-update-cluster``, its scan shift and the targets on both update
+databases were not run. The partition's side of those checks ran on port-update-9:
+``make eco-update-port`` passes (7,579 resized cells of the same function, 292 added
+buffers and inverters, none removed, SRAMs and 2,521 tap cells FIXED in place), the scan
+shift through its four chains passes with every SRAM chip enable low, and its floorplan
+targets with the frozen top pass (``make targets-floorplan PORT_VARIANT=update2``: SLVT
+27.8% of 31,890 cells, 27.3% of the whole cluster; utilization at the end 56.5%).

@@ -35,7 +35,7 @@ only): no xp33 cell, pins, outline, SRAMs and tap cells kept (FIXED), `make
 eco-update-port` and the scan shift through its four chains pass; sign-off reads SIGNOFF
 OPEN, with setup at SS (-35.3 ps, 8 endpoints), hold at FF (-9.4 ps, fabric inputs), slew
 on six pins and port register skew (61.2 ps at FF) open, and the frozen logic comparison
-a `tool:` row. The top's update on cluster-eco-10 has not finished, so its sign-off, scan shift and targets have not run (`runs/kit_update.rst`). Each open item is a row in
+a `tool:` row. At the top the update did not finish: on cluster-eco-10 its detailed router stalled twice at about 1,200 and 1,500 violations (cluster-update-4 and -5, stopped), so the top's update has no routed database and its sign-off, update check, scan shift and targets have not run (`runs/kit_update.rst`). Each open item is a row in
 `signoff/pending`.
 
 ![ftx_cluster routed](runs/images/ftx_cluster_route.png)
@@ -68,7 +68,7 @@ before them, whose swaps change no shape that they draw.
 | coverage | 90% of lines and branches | pass at both levels (sign-off `coverage`) | port-eco-6 and cluster-eco-10 sign-off, bench-5 |
 | no unknown control output after reset | four-state run | none unknown | `make xcheck` |
 | sign-off | SIGNOFF PASS at both levels | ftx_port (port-eco-6): SIGNOFF PASS, 27 checks pass. ftx_cluster (cluster-eco-10): SIGNOFF PASS, 29 checks pass (DRC on the drawn windows, LVS, mutants, coverage and `levels` among them) | port-eco-6, cluster-eco-10 (`signoff run --record`, `runs/port_route.rst`, `runs/cluster_route.rst`) |
-| late kit update | no xp33 instance at any level, every target met, netlists equivalent to the frozen RTL, outlines, pins and macros unchanged | ftx_port (port-update-9, the second round on port-eco-6): no xp33 instance, SRAMs, tap cells, die and pins as signed off and FIXED (`make eco-update-port`, sign-off `frozen` pins, pin order, outline), equivalent to the frozen RTL resynthesized with the updated kit (`equiv`) and to the RTL (`rtl`), DRC, LVS, IR drop, mutants and coverage pass, scan shift through its four chains passes; SIGNOFF OPEN: setup -35.3 ps at SS, hold -9.4 ps at FF, slew on 6 pins at SS and port register skew 61.2 ps at FF open, and the frozen logic comparison is a `tool:` row; 7,579 cells resized, 292 added, 0 removed. ftx_cluster: the top's update on cluster-eco-10 has not finished; its sign-off, scan shift and targets are not run | port-update-9 (`signoff run signoff/ftx_port_update.toml --record`), `runs/kit_update.rst` |
+| late kit update | no xp33 instance at any level, every target met, netlists equivalent to the frozen RTL, outlines, pins and macros unchanged | ftx_port (port-update-9, the second round on port-eco-6): no xp33 instance, SRAMs, tap cells, die and pins as signed off and FIXED (`make eco-update-port`, sign-off `frozen` pins, pin order, outline), equivalent to the frozen RTL resynthesized with the updated kit (`equiv`) and to the RTL (`rtl`), DRC, LVS, IR drop, mutants and coverage pass, scan shift through its four chains passes; SIGNOFF OPEN: setup -35.3 ps at SS, hold -9.4 ps at FF, slew on 6 pins at SS and port register skew 61.2 ps at FF open, and the frozen logic comparison is a `tool:` row; 7,579 cells resized, 292 added, 0 removed. ftx_cluster: the update's router stalled on cluster-eco-10 (cluster-update-4 and -5, stopped at about 1,200 and 1,500 violations), so its sign-off, `make eco-update-cluster`, scan shift and targets are not run | port-update-9 (`signoff run signoff/ftx_port_update.toml --record`), `runs/kit_update.rst` |
 
 The runs and their records are in `runs/` (table in `runs/README.rst`). What is not met
 yet stands in `signoff/pending`, a row each with its figure.
@@ -178,7 +178,7 @@ Each failing or open sign-off item has its row in `signoff/pending`. Beyond thos
   rounds (port-update-9), setup at SS (-35.3 ps on paths with every cell but their delay
   cells in SLVT), hold at FF (-9.4 ps on fabric inputs), slew on six pins and port
   register skew (61.2 ps at FF, the port tree's north leaves) are open; each needs cells
-  placed and routed. The top's update on cluster-eco-10 has not finished. Sign-off's `frozen` logic comparison reads the
+  placed and routed. At the top the update's detailed router stalled on cluster-eco-10 (1,234 violations from the eighth pass in cluster-update-4, 1,541 at the sixth in cluster-update-5 with a free site beside moved cells), where cluster-update-3 on the layout before the mend had ended clean; where its markers lie was not read. The rows of the top's update in `signoff/pending` carry cluster-update-3's figures and say so. Sign-off's `frozen` logic comparison reads the
   start's xp33 cells with the updated kit's Liberty, which lacks them, and counts them
   removed (13,012 changes on port-update-7 and port-update-9, tried again with version
   1.6d of the command): a `tool:` row; `checks/eco_update.py` stands in with `equiv` and
