@@ -200,5 +200,5 @@ top come from ``make port-update-views``. The update is not signed off: after it
 round setup at SS (-35.3 ps), hold at FF (-9.4 ps), data slew on six pins and port
 register skew (61.2 ps at FF) are open, and sign-off cannot compare the logic across the
 kit change. The top's update has no routed database on the current layout: its
-detailed router did not converge, and the top's update views and sign-off are not
-available. The SRAM figure stays at 3 mW each, as the update changes no macro.
+detailed router did not converge, and the top's update is not signed off. The SRAM
+figure stays at 3 mW each, as the update changes no macro.

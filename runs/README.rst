@@ -630,6 +630,16 @@ what followed.
      - 1,234 (router)
      -
      - ``kit_update.rst``
+   * - cluster-update-5 on cluster-eco-10 (variant update, one free site beside moved cells; stopped)
+     - ftx_cluster
+     - kit update ECO, detailed route stopped after its sixth pass at 1,541 violations
+     -
+     -
+     -
+     -
+     - 1,541 (router)
+     -
+     - ``kit_update.rst``
 
 Hold is at the fast corner from the clock tree on. The figures of clock-tree and
 global-route rows are the flow's own, with placement or global-route parasitics; the
