@@ -752,3 +752,15 @@ In the twelfth pass, on the same machine, the top's flow from its tree to GDS
 (11.2 GB; every net routed again), its sign-off without DRC, mutants and coverage 13
 minutes (-j 6) and its DRC check alone 4,419 s (-j 3). CI from a clean clone took 16
 minutes beside those runs.
+
+In the fifteenth pass, on the same machine as the fourteenth, every run went side by
+side with two or three others (15 cores): the partition's third ECO round (port-eco-6)
+took 14 min 44 s on 8 threads (3 nets routed again), its sign-off 20 min 16 s (-j 4);
+the top's round of swaps (cluster-eco-10) 7 min 42 s on 8 threads with no routing, its
+sign-off without DRC 25 min 50 s (-j 5) and with DRC 1 h 3 min (-j 6, DRC 3,784 s); the
+partition's update rounds 31 min 10 s (router included) and 5 min 58 s (no routing) on 8
+threads, their sign-offs 29 min 31 s (-j 3) and about 22 minutes (-j 4); the top's
+update ECO about 20 minutes to its router on 6 threads, then 5 to 10 minutes a router
+pass. The what-if sessions of ``flow/lib/vt_whatif.tcl`` took one to two minutes a corner
+on either level (2 threads). CI from a clean clone took 26 min 15 s at 7611d8f beside the
+top's sign-off and update.
