@@ -97,7 +97,8 @@ machine otherwise idle), 36 minutes at efdafb0 beside a sign-off and a routing r
 40 minutes at 65ab38c, beside a routing run, 43 minutes at 5ac0ea7 (at low priority,
 beside the top's sign-off and DRC runs), and 35 minutes at d0ede1f, the machine otherwise
 idle, 37 minutes at ef0cd99 on a new machine, beside the partition's placement and tree, and
-31 minutes at 6c459d5, the machine otherwise idle.
+31 minutes at 6c459d5, the machine otherwise idle, and 26 minutes at 7611d8f beside the
+top's sign-off and update.
 
 Other targets:
 
