@@ -640,6 +640,16 @@ what followed.
      - 1,541 (router)
      -
      - ``kit_update.rst``
+   * - cluster-update-6, cluster-update-5 again with the router stopped after four passes
+     - ftx_cluster
+     - kit update ECO, router's report read: 1,488 of 1,658 markers in the die's south-east corner
+     -
+     -
+     -
+     -
+     - 1,658 (router)
+     -
+     - ``kit_update.rst``
 
 Hold is at the fast corner from the clock tree on. The figures of clock-tree and
 global-route rows are the flow's own, with placement or global-route parasitics; the

@@ -179,7 +179,7 @@ Each failing or open sign-off item has its row in `signoff/pending`. Beyond thos
   rounds (port-update-9), setup at SS (-35.3 ps on paths with every cell but their delay
   cells in SLVT), hold at FF (-9.4 ps on fabric inputs), slew on six pins and port
   register skew (61.2 ps at FF, the port tree's north leaves) are open; each needs cells
-  placed and routed. At the top the update's detailed router stalled on cluster-eco-10 (1,234 violations from the eighth pass in cluster-update-4, 1,541 at the sixth in cluster-update-5 with a free site beside moved cells), where cluster-update-3 on the layout before the mend had ended clean; where its markers lie was not read. The rows of the top's update in `signoff/pending` carry cluster-update-3's figures and say so. Sign-off's `frozen` logic comparison reads the
+  placed and routed. At the top the update's detailed router stalled on cluster-eco-10 (1,234 violations from the eighth pass in cluster-update-4, 1,541 at the sixth in cluster-update-5 with a free site beside moved cells), where cluster-update-3 on the layout before the mend had ended clean. A run stopped after four router passes (cluster-update-6) put 1,488 of its 1,658 markers in an 8 x 8 um box at the die's south-east corner, among the DLP inputs' and the east registers' nets; that corner needs room before the update can route. The rows of the top's update in `signoff/pending` carry cluster-update-3's figures and say so. Sign-off's `frozen` logic comparison reads the
   start's xp33 cells with the updated kit's Liberty, which lacks them, and counts them
   removed (13,012 changes on port-update-7 and port-update-9, tried again with version
   1.6d of the command): a `tool:` row; `checks/eco_update.py` stands in with `equiv` and
