@@ -925,18 +925,12 @@ compares with the frozen RTL synthesized with the updated kit, since the frozen
 synthesis netlist holds xp33 cells.
 
 The extra capacitance slows the long wires of both trees, and the repairs that follow
-the swaps move cells and reroute their nets. On the layout before the packer's mend the
-partition's update took six rounds to meet setup and hold at every corner (port-update
-to port-update6, run record Late kit update): a buffer on every other branch of the
-tree for the port registers, buffers in place of delay cells on repeater sites, setup
-repair by threshold voltage alone, delay cells at the hold misses, and threshold-voltage
-swaps of the late PHY output registers' leaf buffers. Those rounds edit that layout's
-cells by name. On the current layout the partition's update takes two rounds: the first
-(``make port-update``) makes the swaps and the slew, setup and hold repairs at the new
-capacitance; the second (``make port-update2``) takes the cells on the paths that still
-miss to another threshold voltage, chosen on the first round's sign-off parasitics, and
-keeps every wire. Every ECO round keeps the SRAMs, tap cells and, at the top, the
-partitions FIXED.
+the swaps move cells and reroute their nets. The partition's update takes two rounds:
+the first (``make port-update``) makes the swaps and the slew, setup and hold repairs at
+the new capacitance; the second (``make port-update2``) takes the cells on the paths that
+still miss to another threshold voltage, chosen on the first round's sign-off
+parasitics, and keeps every wire. Every ECO round keeps the SRAMs, tap cells and, at the
+top, the partitions FIXED.
 
 Model checking
 ==============

@@ -8,11 +8,10 @@ SRAMs until the link partner acknowledges it, replays individually NAKed flits, 
 stamps the DLP and a CRC-64 on every flit on its way to the PHY. The top holds the
 fabric retiming slices, the ACK/NAK and DLP registers, and the APB register block.
 
-Both levels of the frozen design are signed off: `signoff run` reads SIGNOFF PASS for
-`ftx_port` (port-eco-6) and for `ftx_cluster` (cluster-eco-10). The packer's close rule
-was mended after the freeze (a part-filled flit now closes while only beats without TLP
-DWs wait), so both levels were laid out again from the mended RTL, and the layouts signed
-before the mend (port-eco-3, cluster-eco-5) no longer match it.
+`signoff run` reads SIGNOFF PASS for both levels of the frozen design (`ftx_port` on
+port-eco-6, `ftx_cluster` on cluster-eco-10). The design is not signed off, because flat
+timing across the hierarchy fails and `make signoff` has not been run whole
+(`signoff/pending`).
 
 The partition's run of record is port-eco-6 (variant `eco3`), the third ECO round on its
 routed run port-route-5: threshold-voltage swaps that widen `phy_credit_q`'s window
@@ -29,7 +28,7 @@ slew pass, as do DRC on the drawn windows, LVS, mutants, coverage and `levels`, 
 checks in all (`runs/cluster_route.rst`, cluster-eco-10).
 
 The late kit update (xp33 cells banned, 15% more wire capacitance on M1 to M7) is taken
-as an ECO on the signed databases, and is not signed off. At the partition it takes two
+as an ECO on the frozen design's runs of record, and is not signed off. At the partition it takes two
 rounds (port-update-8, then port-update-9, variant `update2`, threshold-voltage swaps
 only): no xp33 cell, pins, outline, SRAMs and tap cells kept (FIXED), `make
 eco-update-port` and the scan shift through its four chains pass; sign-off reads SIGNOFF
@@ -67,7 +66,7 @@ before them, whose swaps change no shape that they draw.
 | mutants | 85% of 30, 70% of 20 in control | pass at both levels (sign-off `mutants`) | port-eco-6 and cluster-eco-10 sign-off, bench-5 |
 | coverage | 90% of lines and branches | pass at both levels (sign-off `coverage`) | port-eco-6 and cluster-eco-10 sign-off, bench-5 |
 | no unknown control output after reset | four-state run | none unknown | `make xcheck` |
-| sign-off | SIGNOFF PASS at both levels | ftx_port (port-eco-6): SIGNOFF PASS, 27 checks pass. ftx_cluster (cluster-eco-10): SIGNOFF PASS, 29 checks pass (DRC on the drawn windows, LVS, mutants, coverage and `levels` among them) | port-eco-6, cluster-eco-10 (`signoff run --record`, `runs/port_route.rst`, `runs/cluster_route.rst`) |
+| sign-off | SIGNOFF PASS at both levels | ftx_port (port-eco-6): SIGNOFF PASS, 27 checks pass. ftx_cluster (cluster-eco-10): SIGNOFF PASS, 29 checks pass (DRC on the drawn windows, LVS, mutants, coverage and `levels` among them). The design is not signed off: `make flat-timing` fails and `make signoff` has not been run whole | port-eco-6, cluster-eco-10 (`signoff run --record`, `runs/port_route.rst`, `runs/cluster_route.rst`) |
 | late kit update | no xp33 instance at any level, every target met, netlists equivalent to the frozen RTL, outlines, pins and macros unchanged | ftx_port (port-update-9, the second round on port-eco-6): no xp33 instance, SRAMs, tap cells, die and pins as signed off and FIXED (`make eco-update-port`, sign-off `frozen` pins, pin order, outline), equivalent to the frozen RTL resynthesized with the updated kit (`equiv`) and to the RTL (`rtl`), DRC, LVS, IR drop, mutants and coverage pass, scan shift through its four chains passes; SIGNOFF OPEN: setup -35.3 ps at SS, hold -9.4 ps at FF, slew on 6 pins at SS and port register skew 61.2 ps at FF open, and the frozen logic comparison is a `tool:` row; 7,579 cells resized, 292 added, 0 removed. ftx_cluster: the update's router stalled on cluster-eco-10 (cluster-update-4 and -5, stopped at about 1,200 and 1,500 violations), so its sign-off, `make eco-update-cluster`, scan shift and targets are not run | port-update-9 (`signoff run signoff/ftx_port_update.toml --record`), `runs/kit_update.rst` |
 
 The runs and their records are in `runs/` (table in `runs/README.rst`). What is not met
