@@ -87,31 +87,41 @@ port-update-views:
 # and a cell swapped to another threshold voltage keeps its wires and place (only
 # routing and cut layer shapes are compared: the kit's flavours differ in implant).
 CLUSTER_UPDATE_BASE ?= eco3
-CLUSTER_UPDATE_VARIANT := update
+CLUSTER_UPDATE_VARIANT ?= update
 # Free sites on either side of a new or moved cell. With none (as cluster-update-3 ran)
 # the router's violations on cluster-eco-10 stayed at 1,234 from its eighth pass on
 # (cluster-update-4, stopped in the eleventh, shorts on M2 the most).
 CLUSTER_UPDATE_PADDING ?= 1
+# Hold: the buffers and delay cells on paths under CLUSTER_UPDATE_HOLD_VT_MARGIN ps step
+# one threshold voltage up where CLUSTER_UPDATE_HOLD_VT_SETUP ps of setup stays
+# (eco/kit_update/hold_vt.tcl), then the hold repair adds cells under
+# CLUSTER_UPDATE_HOLD_MARGIN ps. At the flow's 10 ps the repair added 1,454 delay cells on
+# cluster-eco-10, 104 of them on the DLP inputs in the die's south-east corner, where the
+# router stalled (cluster-update-4 to -6).
+CLUSTER_UPDATE_HOLD_VT_MARGIN ?= 3
+CLUSTER_UPDATE_HOLD_VT_SETUP ?= 10
+CLUSTER_UPDATE_HOLD_MARGIN ?= 3
 # 6 threads, as cluster-update-3 ran
 CLUSTER_UPDATE_THREADS := 6
 CLUSTER_UPDATE_ORFS = OMP_NUM_THREADS=$(CLUSTER_UPDATE_THREADS) $(MAKE) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT)/flow/ftx_cluster/config.mk WORK_HOME=$(CLUSTER_WORK) NUM_CORES=$(CLUSTER_UPDATE_THREADS) \
   PORT_VIEWS=$(CLUSTER_UPDATE_VIEWS) KIT_UPDATE=$(KIT_UPDATE_DIR)
-CLUSTER_UPDATE_SPEF = $(CLUSTER_WORK)/results/asap7/ftx_cluster/update/eco_start.spef
+CLUSTER_UPDATE_SPEF = $(CLUSTER_WORK)/results/asap7/ftx_cluster/$(CLUSTER_UPDATE_VARIANT)/eco_start.spef
 cluster-update: kit-update
-	$(CLUSTER_UPDATE_ORFS) FLOW_VARIANT=update run RUN_SCRIPT=$(PROJECT)/eco/kit_update/extract.tcl RUN_LOG_NAME_STEM=extract \
+	$(CLUSTER_UPDATE_ORFS) FLOW_VARIANT=$(CLUSTER_UPDATE_VARIANT) run RUN_SCRIPT=$(PROJECT)/eco/kit_update/extract.tcl RUN_LOG_NAME_STEM=extract \
 	  ECO_BASE=$(CLUSTER_WORK)/results/asap7/ftx_cluster/$(CLUSTER_UPDATE_BASE) ECO_SPEF=$(CLUSTER_UPDATE_SPEF)
-	$(CLUSTER_UPDATE_ORFS) FLOW_VARIANT=update LIB_DIR=$(KIT_UPDATE_PLATFORM)/lib/NLDM run RUN_SCRIPT=$(PROJECT)/flow/lib/eco.tcl \
+	$(CLUSTER_UPDATE_ORFS) FLOW_VARIANT=$(CLUSTER_UPDATE_VARIANT) LIB_DIR=$(KIT_UPDATE_PLATFORM)/lib/NLDM run RUN_SCRIPT=$(PROJECT)/flow/lib/eco.tcl \
 	  RUN_LOG_NAME_STEM=eco \
 	  ECO_BASE=$(CLUSTER_WORK)/results/asap7/ftx_cluster/$(CLUSTER_UPDATE_BASE) \
 	  ECO_DRC_REPORT=$(CLUSTER_WORK)/reports/asap7/ftx_cluster/$(CLUSTER_UPDATE_BASE)/5_route_drc.rpt \
 	  ECO_GRT_TCL=$(PROJECT)/flow/ftx_cluster/global_route.tcl \
-	  ECO_PRE_TCL=$(PROJECT)/eco/kit_update/swap_banned.tcl ECO_REPAIRS='design setup hold' \
-	  ECO_SETUP_SLACK_MARGIN=$(CLUSTER_ECO_SETUP_SLACK_MARGIN) \
+	  ECO_PRE_TCL=$(PROJECT)/eco/kit_update/top_update.tcl ECO_REPAIRS='design setup hold' \
+	  TOP_HOLD_VT_MARGIN=$(CLUSTER_UPDATE_HOLD_VT_MARGIN) TOP_HOLD_VT_SETUP=$(CLUSTER_UPDATE_HOLD_VT_SETUP) \
+	  HOLD_SLACK_MARGIN=$(CLUSTER_UPDATE_HOLD_MARGIN) ECO_SETUP_SLACK_MARGIN=$(CLUSTER_ECO_SETUP_SLACK_MARGIN) \
 	  ECO_SPEF=$(CLUSTER_UPDATE_SPEF) ECO_FOOTPRINT=routing ECO_PADDING=$(CLUSTER_UPDATE_PADDING) ECO_REROUTE_INSTANCES=1 ECO_PIN_ACCESS=1 \
 	  ECO_REPEATER_DONT_USE='HB*'
-	$(CLUSTER_UPDATE_ORFS) FLOW_VARIANT=update do-finish do-gds
-	$(CLUSTER_UPDATE_ORFS) FLOW_VARIANT=update run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl RUN_LOG_NAME_STEM=net_names
+	$(CLUSTER_UPDATE_ORFS) FLOW_VARIANT=$(CLUSTER_UPDATE_VARIANT) do-finish do-gds
+	$(CLUSTER_UPDATE_ORFS) FLOW_VARIANT=$(CLUSTER_UPDATE_VARIANT) run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl RUN_LOG_NAME_STEM=net_names
 
 # The top's RTL synthesized with the updated kit, for the equivalence check
 cluster-update-synth: kit-update
