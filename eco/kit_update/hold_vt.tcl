@@ -22,7 +22,11 @@ proc hold_vt_slower {master} {
   return ${base}_ASAP7_75t_[dict get {SL L L R} $vt]
 }
 
-proc hold_vt_worst {kind pin {to 0}} {
+proc hold_vt_worst {kind name {to 0}} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports $name]
+  }
   if {$to} {
     set paths [find_timing_paths -path_delay $kind -to $pin]
   } else {
@@ -46,26 +50,33 @@ for {set round 1} {$round <= 3} {incr round} {
   foreach end $misses {
     set end_pin [get_pins -quiet $end]
     if {$end_pin eq ""} {
-      set end_pin [get_ports -quiet $end]
+      set end_pin [get_ports $end]
     }
     set path [lindex [find_timing_paths -path_delay min -to $end_pin] 0]
     if {$path eq "" || [get_property $path slack] * 1e12 >= $hold_vt_margin} continue
+    # Names first: a swap leaves the path's objects stale
+    set candidates {}
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[get_property $pin direction] ne "output"} continue
       set cell [get_cells -quiet -of_objects $pin]
       if {$cell eq ""} continue
+      lappend candidates [list [get_full_name $cell] [get_full_name $pin]]
+    }
+    foreach candidate $candidates {
+      lassign $candidate cell_name pin_name
+      set cell [get_cells $cell_name]
       set master [get_property $cell ref_name]
       set slower [hold_vt_slower $master]
       if {$slower eq ""} continue
       replace_cell $cell [lindex [get_lib_cells */$slower] 0]
-      if {[hold_vt_worst max $pin] < $hold_vt_setup} {
+      if {[hold_vt_worst max $pin_name] < $hold_vt_setup} {
         replace_cell $cell [lindex [get_lib_cells */$master] 0]
         incr hold_vt_refused
         continue
       }
       incr stepped
-      if {[hold_vt_worst min $end_pin 1] >= $hold_vt_margin} break
+      if {[hold_vt_worst min $end 1] >= $hold_vt_margin} break
     }
   }
   puts "hold_vt: round $round, [llength $misses] endpoints under $hold_vt_margin ps, $stepped cells one threshold voltage up"
