@@ -94,6 +94,9 @@ proc run {} {
   if {$clocks eq "propagated"} {
     set ::clock_tree_built 1
   }
+  # The port budgets take the top's own registers' mean clock arrival as sign-off does,
+  # where the partitions are macros (flow/ftx_cluster/port_reference.tcl).
+  set ::port_budget_exclude "u_port*/*"
   if {[catch {read_sdc flow/ftx_cluster/$mode.sdc} message]} {
     verdict 0 "flow/ftx_cluster/$mode.sdc read: $message"
     return
@@ -129,6 +132,28 @@ proc run {} {
     set_propagated_clock [all_clocks]
   } else {
     note "ideal clocks: for a database without a clock tree only"
+  }
+
+  foreach clock {clk_link clk_apb} {
+    if {[info exists ::port_budget_chosen($clock)]} {
+      note "port budgets of $clock against $::port_budget_chosen($clock)"
+    } else {
+      note "port budgets of $clock: no reference register chosen"
+    }
+  }
+
+  # Slew and capacitance at every leaf pin, against the Liberty limits that the partition
+  # views do not carry across their pins
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  dict set figures slew_violations $slews
+  dict set figures capacitance_violations $caps
+  verdict [expr {$slews == 0}] "pins over their slew limit: $slews"
+  verdict [expr {$caps == 0}] "pins over their capacitance limit: $caps"
+  set electrical [file rootname $result_file].electrical
+  report_check_types -max_slew -max_capacitance -violators > $electrical
+  if {$slews || $caps} {
+    note "slew and capacitance violators in $electrical"
   }
 
   # Setup and hold

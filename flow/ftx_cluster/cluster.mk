@@ -38,9 +38,13 @@ PORT_VIEW_RESULTS = $(PORT_WORK)/results/asap7/ftx_port/$(PORT_VARIANT)
 PORT_VIEW_DB = $(if $(PORT_VIEW_STAGE),$(PORT_VIEW_RESULTS)/$(PORT_VIEW_STAGE).odb,$(firstword $(wildcard $(PORT_VIEW_RESULTS)/6_final.odb $(PORT_VIEW_RESULTS)/3_place.odb)))
 PORT_VIEW_FILES = $(PORT_VIEWS)/ftx_port.lef $(PORT_VIEWS)/ftx_port_slow.lib \
                   $(PORT_VIEWS)/ftx_port_fast.lib $(PORT_VIEWS)/ftx_port_typical.lib
+# VIEW_SLEW_LIMIT=1 gives the Liberty views' pins the kit's slew limit (write_views.tcl);
+# the views that the top's flow and its first two ECO rounds read have none.
+VIEW_SLEW_LIMIT ?= 0
 VIEW_ORFS = OMP_NUM_THREADS=$(CLUSTER_THREADS) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/flow/ftx_port/config.mk \
             WORK_HOME=$(PORT_WORK) FLOW_VARIANT=$(PORT_VARIANT) NUM_CORES=$(CLUSTER_THREADS) LOG_DIR=$(PORT_VIEWS)/logs \
             VIEWS_DIR=$(PORT_VIEWS) VIEW_SDC=$(PROJECT)/flow/ftx_port/func.sdc VIEW_STAGE=$(PORT_VIEW_STAGE) \
+            VIEW_SLEW_LIMIT=$(VIEW_SLEW_LIMIT) \
             'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
             RUN_SCRIPT=$(PROJECT)/flow/views/write_views.tcl
 
@@ -177,6 +181,34 @@ cluster-eco-vt: | $(CLUSTER_VIEW_FILES) $(CLUSTER_VIEWS)/ftx_port.gds
 	  ECO_SDC=$(CLUSTER_ECO_SDC)
 	$(CLUSTER_ORFS) FLOW_VARIANT=$(CLUSTER_VT_VARIANT) do-finish do-gds
 	$(CLUSTER_ORFS) FLOW_VARIANT=$(CLUSTER_VT_VARIANT) run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl RUN_LOG_NAME_STEM=net_names
+
+# A third round (variant eco4, cluster-eco-11): slew repair on the nets into the
+# partitions, against the signed partition's views with the kit's slew limit on their
+# pins (a copy of their own), which the views before had not: flat timing read 738 ps of
+# slew and a setup miss of 140.7 ps at u_port1/dlp[5] on cluster-eco-10, where the views
+# gave no limit and a scalar setup time. Only the repair's buffers and the nets they
+# split are placed and routed again.
+CLUSTER_SLEW_PORT_VARIANT := eco3
+CLUSTER_SLEW_FROM := $(CLUSTER_VT_VARIANT)
+CLUSTER_SLEW_VARIANT := eco4
+PORT_SLEW_VIEWS = $(PORT_WORK)/views_$(CLUSTER_SLEW_PORT_VARIANT)_slew
+CLUSTER_SLEW_VIEWS = $(PROJECT)/build/ftx_cluster_views_slew
+
+.PHONY: cluster-slew-views cluster-eco-slew
+cluster-slew-views:
+	$(MAKE) cluster-views PORT_VARIANT=$(CLUSTER_SLEW_PORT_VARIANT) PORT_VIEWS=$(PORT_SLEW_VIEWS) \
+	  CLUSTER_VIEWS=$(CLUSTER_SLEW_VIEWS) VIEW_SLEW_LIMIT=1
+
+cluster-eco-slew: CLUSTER_STEP_THREADS = $(CLUSTER_ECO_THREADS)
+cluster-eco-slew: CLUSTER_VIEWS = $(CLUSTER_SLEW_VIEWS)
+cluster-eco-slew: cluster-slew-views
+	$(CLUSTER_ORFS) FLOW_VARIANT=$(CLUSTER_SLEW_VARIANT) run RUN_SCRIPT=$(PROJECT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_BASE=$(CLUSTER_WORK)/results/asap7/ftx_cluster/$(CLUSTER_SLEW_FROM) \
+	  ECO_DRC_REPORT=$(CLUSTER_WORK)/reports/asap7/ftx_cluster/$(CLUSTER_SLEW_FROM)/5_route_drc.rpt \
+	  ECO_GRT_TCL=$(PROJECT)/flow/ftx_cluster/global_route.tcl ECO_REPAIRS=design ECO_SDC=$(CLUSTER_ECO_SDC) \
+	  ECO_REROUTE_INSTANCES=1 ECO_PIN_ACCESS=1 ECO_REPEATER_DONT_USE='HB*'
+	$(CLUSTER_ORFS) FLOW_VARIANT=$(CLUSTER_SLEW_VARIANT) do-finish do-gds
+	$(CLUSTER_ORFS) FLOW_VARIANT=$(CLUSTER_SLEW_VARIANT) run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl RUN_LOG_NAME_STEM=net_names
 
 # Nets that share a name with an instance, renamed in the final database in place
 # (flow/lib/net_names.tcl); the tree stage names its delay nets apart from cluster-route-6 on

@@ -28,8 +28,10 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 set_load 10 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
-set link [at_mean_arrival clk_link]
-set apb [at_mean_arrival clk_apb]
+# Port budgets against the top's own registers' mean clock arrival (port_reference.tcl)
+source [file join [file dirname [info script]] port_reference.tcl]
+set link [port_budget_reference clk_link]
+set apb [port_budget_reference clk_apb]
 
 # PHY, south edge
 # Functional pins keep their functional budgets.

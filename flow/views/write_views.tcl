@@ -74,4 +74,49 @@ if {$stage eq "6_final"} {
 
 # The top adds its own clock source latency.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name $::env(DESIGN_NAME)_$view $views/$::env(DESIGN_NAME)_$view.lib
+set view_lib $views/$::env(DESIGN_NAME)_$view.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$view $view_lib
+
+# Slew limit of the pins (VIEW_SLEW_LIMIT=1)
+# write_timing_model gives the pins no slew limit, so the top neither repairs nor checks
+# the slew it brings to a partition pin: on cluster-eco-10, 171 partition inputs took
+# 330 ps to 1.5 ns at SS, where the kit's cells inside take at most 320 ps. The view
+# gets the lowest default_max_transition of the kit's standard cells at its corner, on
+# every pin: the flow buffers every port, so standard cells alone sit behind the pins.
+if {[info exists ::env(VIEW_SLEW_LIMIT)] && $::env(VIEW_SLEW_LIMIT) eq "1"} {
+  set limit ""
+  set unit ""
+  foreach lib_file $::env([string toupper $view]_LIB_FILES) {
+    if {![string match *asap7sc7p5t* [file tail $lib_file]]} continue
+    set text [exec sh -c "zcat -f $lib_file | head -c 20000"]
+    if {[regexp {time_unit\s*:\s*"?([^";]+)"?\s*;} $text -> lib_unit]} {
+      if {$unit ne "" && $unit ne $lib_unit} {
+        error "write_views: time units $unit and $lib_unit in the kit's Liberty"
+      }
+      set unit $lib_unit
+    }
+    if {[regexp {default_max_transition\s*:\s*([0-9.]+)} $text -> value]} {
+      if {$limit eq "" || $value < $limit} {
+        set limit $value
+      }
+    }
+  }
+  if {$limit eq ""} {
+    error "write_views: no default_max_transition in the kit's Liberty"
+  }
+  set handle [open $view_lib]
+  set text [read $handle]
+  close $handle
+  if {![regexp {time_unit\s*:\s*"([^"]+)"} $text -> view_unit] || $view_unit ne $unit} {
+    error "write_views: the view's time unit is not the kit's ($unit)"
+  }
+  set first_line_end [string first "\n" $text]
+  if {![string match "library (*" [string range $text 0 $first_line_end]]} {
+    error "write_views: $view_lib does not open with its library group"
+  }
+  set text "[string range $text 0 $first_line_end]  default_max_transition : $limit;\n[string range $text [expr {$first_line_end + 1}] end]"
+  set handle [open $view_lib w]
+  puts -nonewline $handle $text
+  close $handle
+  puts "write_views: default_max_transition $limit $unit on every pin of $view_lib"
+}
