@@ -107,6 +107,9 @@ flat-timing-bad:
 	@$(call expect_failing_case,$(FLAT_INPUTS) FLAT_EXTRA_SDC=tests/cases/flat_setup_uncertainty.sdc \
 	  FLAT_RESULT=$(BAD_OUT)/flat_setup_uncertainty.txt $(STA) checks/flat_timing.tcl,$(BAD_OUT)/flat_setup_uncertainty.log,\
 	  setup uncertainty of 400 ps,FAIL  worst setup slack)
+	@$(call expect_failing_case,$(FLAT_INPUTS) FLAT_EXTRA_SDC=tests/cases/flat_tight_slew.sdc \
+	  FLAT_RESULT=$(BAD_OUT)/flat_tight_slew.txt $(STA) checks/flat_timing.tcl,$(BAD_OUT)/flat_tight_slew.log,\
+	  slew limit of 20 ps,FAIL  pins over their slew limit)
 
 targets-bad:
 	mkdir -p $(BAD_OUT)

@@ -115,8 +115,13 @@ if {[info exists ::env(VIEW_SLEW_LIMIT)] && $::env(VIEW_SLEW_LIMIT) eq "1"} {
     error "write_views: $view_lib does not open with its library group"
   }
   set text "[string range $text 0 $first_line_end]  default_max_transition : $limit;\n[string range $text [expr {$first_line_end + 1}] end]"
+  # OpenSTA applies a library's default only to output pins: each input gets its own.
+  set inputs [regsub -all -line {^(\s*)direction\s*:\s*input\s*;\s*$} $text "&\n\\1max_transition : $limit;" text]
+  if {!$inputs} {
+    error "write_views: no input pin in $view_lib"
+  }
   set handle [open $view_lib w]
   puts -nonewline $handle $text
   close $handle
-  puts "write_views: default_max_transition $limit $unit on every pin of $view_lib"
+  puts "write_views: default_max_transition $limit $unit, and max_transition on $inputs input pins, in $view_lib"
 }
