@@ -210,6 +210,26 @@ cluster-eco-slew: cluster-slew-views
 	$(CLUSTER_ORFS) FLOW_VARIANT=$(CLUSTER_SLEW_VARIANT) do-finish do-gds
 	$(CLUSTER_ORFS) FLOW_VARIANT=$(CLUSTER_SLEW_VARIANT) run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl RUN_LOG_NAME_STEM=net_names
 
+# The slew round's second step (variant eco5): its router stopped at the flow's twelve
+# passes with 33 markers in the north channel, and sign-off read setup -88 ps at SS on the
+# ACK/NAK trunks (the slew repair had put BUFx2 repeaters on them), slew over 320 ps on 14
+# partition pins and hold -4 ps at FF on the PHY credit inputs. Slew, setup and hold
+# repair on the extracted database, the markers' nets routed again; pin access is
+# checked in a session of its own, so that every other net keeps its wires.
+CLUSTER_SLEW2_VARIANT := eco5
+.PHONY: cluster-eco-slew2
+cluster-eco-slew2: CLUSTER_STEP_THREADS = $(CLUSTER_ECO_THREADS)
+cluster-eco-slew2: CLUSTER_VIEWS = $(CLUSTER_SLEW_VIEWS)
+cluster-eco-slew2: cluster-slew-views
+	$(CLUSTER_ORFS) FLOW_VARIANT=$(CLUSTER_SLEW2_VARIANT) run RUN_SCRIPT=$(PROJECT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_BASE=$(CLUSTER_WORK)/results/asap7/ftx_cluster/$(CLUSTER_SLEW_VARIANT) \
+	  ECO_DRC_REPORT=$(CLUSTER_WORK)/reports/asap7/ftx_cluster/$(CLUSTER_SLEW_VARIANT)/5_route_drc.rpt \
+	  ECO_GRT_TCL=$(PROJECT)/flow/ftx_cluster/global_route.tcl ECO_REPAIRS='design setup hold' ECO_SDC=$(CLUSTER_ECO_SDC) \
+	  ECO_SETUP_SLACK_MARGIN=$(CLUSTER_ECO_SETUP_SLACK_MARGIN) HOLD_SLACK_MARGIN=2 \
+	  ECO_PIN_ACCESS=session ECO_REPEATER_DONT_USE='HB*'
+	$(CLUSTER_ORFS) FLOW_VARIANT=$(CLUSTER_SLEW2_VARIANT) do-finish do-gds
+	$(CLUSTER_ORFS) FLOW_VARIANT=$(CLUSTER_SLEW2_VARIANT) run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl RUN_LOG_NAME_STEM=net_names
+
 # Nets that share a name with an instance, renamed in the final database in place
 # (flow/lib/net_names.tcl); the tree stage names its delay nets apart from cluster-route-6 on
 cluster-net-names:

@@ -26,6 +26,8 @@
 #                 may not use
 # ECO_PRE_BEFORE_GRT     optional, 1: ECO_PRE_TCL runs before the incremental global
 #                 route starts, so that the nets of cells it swaps keep their wires
+# ECO_KEEPOUT     optional: boxes in um (x0 y0 x1 y1 each) that new, resized and moved
+#                 cells leave when they are legalized
 # The variant's RESULTS_DIR receives 5_route.odb and 5_route.sdc, from which the flow's
 # own fill, final report and GDS steps run again.
 #
@@ -350,7 +352,33 @@ puts "eco: [llength $movable] cells to legalize with $padding free sites beside 
 if {[llength $movable]} {
   set_placement_padding -instances $movable -left $padding -right $padding
 }
+# ECO_KEEPOUT: boxes (x0 y0 x1 y1 in um, four numbers each) that the cells being
+# legalized leave; a placement blockage over each while the detailed placer runs
+set keepouts {}
+if {[info exists ::env(ECO_KEEPOUT)] && $::env(ECO_KEEPOUT) ne ""} {
+  if {[llength $::env(ECO_KEEPOUT)] % 4} {
+    error "eco: ECO_KEEPOUT '$::env(ECO_KEEPOUT)' is not four numbers a box"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  foreach {x0 y0 x1 y1} $::env(ECO_KEEPOUT) {
+    lappend keepouts [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+                        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    puts "eco: legalized cells kept out of ($x0 $y0) to ($x1 $y1)"
+  }
+}
 detailed_placement
+foreach keepout $keepouts {
+  set box [$keepout getBBox]
+  set inside 0
+  foreach cell $movable {
+    set bbox [[sta::sta_to_db_inst $cell] getBBox]
+    if {[$bbox xMax] > [$box xMin] && [$bbox xMin] < [$box xMax] && [$bbox yMax] > [$box yMin] && [$bbox yMin] < [$box yMax]} {
+      incr inside
+    }
+  }
+  puts "eco: $inside legalized cells inside the keep-out box after legalization"
+  odb::dbBlockage_destroy $keepout
+}
 if {[llength $movable]} {
   set_placement_padding -instances $movable -left 0 -right 0
 }
