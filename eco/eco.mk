@@ -72,21 +72,22 @@ port-update-synth: kit-update
 	$(PORT_ORFS) KIT_UPDATE=$(KIT_UPDATE_DIR) FLOW_VARIANT=update_synth synth
 
 # Partition views from the update's last round, for the top (the LEF is the signed
-# one's: pins and outline are kept)
+# one's: pins and outline are kept), with the kit's slew limit on their pins
 PORT_UPDATE_VARIANT ?= update2
 PORT_UPDATE_VIEWS = $(PORT_WORK)/views_update
 CLUSTER_UPDATE_VIEWS = $(PROJECT)/build/ftx_cluster_views_update
 port-update-views:
 	$(MAKE) cluster-views PORT_VARIANT=$(PORT_UPDATE_VARIANT) KIT_UPDATE=$(KIT_UPDATE_DIR) PORT_VIEWS=$(PORT_UPDATE_VIEWS) \
-	  CLUSTER_VIEWS=$(CLUSTER_UPDATE_VIEWS)
+	  CLUSTER_VIEWS=$(CLUSTER_UPDATE_VIEWS) VIEW_SLEW_LIMIT=1
 
 # Top: the same swaps and repairs on the top's routed database, against the updated
 # partition views. As in the top's own ECO, pins left without access move their new
 # neighbours away, and every net of an instance on a changed net is routed again.
-# It starts from the top's own ECO (clock leaves, the south east registers' delay),
+# It starts from the top's run of record (eco5: its ECO, its threshold-voltage swaps and
+# the slew repair into the partitions),
 # and a cell swapped to another threshold voltage keeps its wires and place (only
 # routing and cut layer shapes are compared: the kit's flavours differ in implant).
-CLUSTER_UPDATE_BASE ?= eco3
+CLUSTER_UPDATE_BASE ?= eco5
 CLUSTER_UPDATE_VARIANT ?= update
 # Free sites on either side of a new or moved cell. With none (as cluster-update-3 ran)
 # the router's violations on cluster-eco-10 stayed at 1,234 from its eighth pass on
@@ -101,6 +102,14 @@ CLUSTER_UPDATE_PADDING ?= 1
 CLUSTER_UPDATE_HOLD_VT_MARGIN ?= 3
 CLUSTER_UPDATE_HOLD_VT_SETUP ?= 10
 CLUSTER_UPDATE_HOLD_MARGIN ?= 3
+# New, resized and moved cells stay out of the die's south-east corner, where the 256 DLP
+# inputs come in: with hold by threshold voltage first, the update on cluster-eco-10 still
+# put 63 delay cells there and its router ended with 304 markers, every one in that box.
+CLUSTER_UPDATE_KEEPOUT ?= 665 0 681.102 10
+# Pin access: 1 in the ECO's session (every net routed again), session in one of its own
+CLUSTER_UPDATE_PIN_ACCESS ?= 1
+# Router passes: the top's flow stops at twelve (config.mk)
+CLUSTER_UPDATE_DRT_ITERATIONS ?= 20
 # 6 threads, as cluster-update-3 ran
 CLUSTER_UPDATE_THREADS := 6
 CLUSTER_UPDATE_ORFS = OMP_NUM_THREADS=$(CLUSTER_UPDATE_THREADS) $(MAKE) -f $(FLOW_HOME)/Makefile \
@@ -118,7 +127,8 @@ cluster-update: kit-update
 	  ECO_PRE_TCL=$(PROJECT)/eco/kit_update/top_update.tcl ECO_REPAIRS='design setup hold' \
 	  TOP_HOLD_VT_MARGIN=$(CLUSTER_UPDATE_HOLD_VT_MARGIN) TOP_HOLD_VT_SETUP=$(CLUSTER_UPDATE_HOLD_VT_SETUP) \
 	  HOLD_SLACK_MARGIN=$(CLUSTER_UPDATE_HOLD_MARGIN) ECO_SETUP_SLACK_MARGIN=$(CLUSTER_ECO_SETUP_SLACK_MARGIN) \
-	  ECO_SPEF=$(CLUSTER_UPDATE_SPEF) ECO_FOOTPRINT=routing ECO_PADDING=$(CLUSTER_UPDATE_PADDING) ECO_REROUTE_INSTANCES=1 ECO_PIN_ACCESS=1 \
+	  ECO_SPEF=$(CLUSTER_UPDATE_SPEF) ECO_FOOTPRINT=routing ECO_PADDING=$(CLUSTER_UPDATE_PADDING) ECO_REROUTE_INSTANCES=1 ECO_PIN_ACCESS=$(CLUSTER_UPDATE_PIN_ACCESS) \
+	  ECO_KEEPOUT='$(CLUSTER_UPDATE_KEEPOUT)' DETAILED_ROUTE_END_ITERATION=$(CLUSTER_UPDATE_DRT_ITERATIONS) \
 	  ECO_REPEATER_DONT_USE='HB*'
 	$(CLUSTER_UPDATE_ORFS) FLOW_VARIANT=$(CLUSTER_UPDATE_VARIANT) do-finish do-gds
 	$(CLUSTER_UPDATE_ORFS) FLOW_VARIANT=$(CLUSTER_UPDATE_VARIANT) run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl RUN_LOG_NAME_STEM=net_names
