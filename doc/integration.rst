@@ -191,7 +191,12 @@ Hand-off
 
 The block is handed over as GDS, LEF, Liberty for the slow, fast and typical corners,
 the netlist, SPEF and the SDC of each mode, all built from the repository by make. The
-pin order above is that of the LEF. For power analysis each of the 32 SRAMs is taken
+pin order above is that of the LEF. The partition's Liberty views that the top reads
+(``make cluster-slew-views``, ``make port-update-views``) give every pin the kit cells'
+slew limit of 320 ps, since the cells behind the pins take no more. Their setup and hold
+times on inputs are single values that do not follow the slew at the pin, so a slow pin
+reads better through a view than flat; keep the slew at each partition pin within the
+limit. For power analysis each of the 32 SRAMs is taken
 at 3 mW, an estimate from the SRAM's typical-only model.
 
 After the late kit update the partition's ECO database is the variant ``update2``

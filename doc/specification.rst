@@ -742,7 +742,9 @@ delay, and the top's groups are the ungated tree, the two east register buffers 
 each clock gate. The partitions hold most of the flat layout's registers, so this
 brings the top's registers to the mean arrival that every port budget counts from. The
 groups are measured again after global routing, whose parasitics know each clock wire's
-layers, and early groups get more delay there.
+layers, and early groups get more delay there. The top's port budgets count from the
+top's own register nearest that mean (``flow/ftx_cluster/port_reference.tcl``); flat
+timing, which also sees the partitions' registers, counts from the same register.
 
 The tree builder's own latency chains are taken out once the tree is built, so that a
 group's delay is the balance's alone: a chain of BUFx4 ahead of the group, standing in a
