@@ -12,28 +12,5 @@
 # endpoints), and nothing under zero at TT or in shift mode at SS and TT. The rest needs
 # cells placed and routed, which this round leaves.
 
-set swaps_file [file join [file dirname [info script]] update2_swaps.txt]
-set handle [open $swaps_file]
-set count 0
-foreach line [split [read $handle] \n] {
-  if {[string match #* $line] || [llength $line] == 0} continue
-  if {[llength $line] != 3} {
-    error "update_vt: unreadable line '$line' in $swaps_file"
-  }
-  lassign $line name from to
-  set cell [get_cells -quiet $name]
-  if {$cell eq ""} {
-    error "update_vt: no cell $name"
-  }
-  if {[get_property $cell ref_name] ne $from} {
-    error "update_vt: $name is [get_property $cell ref_name], not $from"
-  }
-  set lib_cell [lindex [get_lib_cells -quiet */$to] 0]
-  if {$lib_cell eq ""} {
-    error "update_vt: no library cell $to"
-  }
-  replace_cell $cell $lib_cell
-  incr count
-}
-close $handle
-puts "update_vt: $count cells swapped"
+set ::env(ECO_VT_SWAPS) [file join [file dirname [info script]] update2_swaps.txt]
+source [file join [file dirname [info script]] .. .. flow lib vt_swaps.tcl]

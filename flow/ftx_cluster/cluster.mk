@@ -226,7 +226,8 @@ cluster-eco-slew2: cluster-slew-views
 	  ECO_DRC_REPORT=$(CLUSTER_WORK)/reports/asap7/ftx_cluster/$(CLUSTER_SLEW_VARIANT)/5_route_drc.rpt \
 	  ECO_GRT_TCL=$(PROJECT)/flow/ftx_cluster/global_route.tcl ECO_REPAIRS='design setup hold' ECO_SDC=$(CLUSTER_ECO_SDC) \
 	  ECO_SETUP_SLACK_MARGIN=$(CLUSTER_ECO_SETUP_SLACK_MARGIN) HOLD_SLACK_MARGIN=2 \
-	  ECO_PIN_ACCESS=session ECO_REPEATER_DONT_USE='HB*'
+	  ECO_PIN_ACCESS=session ECO_REPEATER_DONT_USE='HB*' \
+	  ECO_REROUTE_PINS=$(PROJECT)/flow/ftx_cluster/eco_slew_reroute_pins.txt DETAILED_ROUTE_END_ITERATION=20
 	$(CLUSTER_ORFS) FLOW_VARIANT=$(CLUSTER_SLEW2_VARIANT) do-finish do-gds
 	$(CLUSTER_ORFS) FLOW_VARIANT=$(CLUSTER_SLEW2_VARIANT) run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl RUN_LOG_NAME_STEM=net_names
 
