@@ -102,10 +102,14 @@ CLUSTER_UPDATE_PADDING ?= 1
 CLUSTER_UPDATE_HOLD_VT_MARGIN ?= 3
 CLUSTER_UPDATE_HOLD_VT_SETUP ?= 10
 CLUSTER_UPDATE_HOLD_MARGIN ?= 3
-# New, resized and moved cells stay out of the die's south-east corner, where the 256 DLP
-# inputs come in: with hold by threshold voltage first, the update on cluster-eco-10 still
-# put 63 delay cells there and its router ended with 304 markers, every one in that box.
-CLUSTER_UPDATE_KEEPOUT ?= 665 0 681.102 10
+# Boxes that new, resized and moved cells leave (ECO_KEEPOUT), none. With hold by threshold
+# voltage first, the update on cluster-eco-10 still put 63 delay cells in the die's
+# south-east corner, where the 256 DLP inputs come in, and its router ended with 304
+# markers, every one there (cluster-update-7); kept out of that corner (665 0 681.102 10)
+# on cluster-eco-11, the cells crowded the area beside it and global routing overflowed
+# there (cluster-update-8). The south-east registers' clock is made faster instead
+# (eco/kit_update/east_clock_vt.tcl), so that the DLP inputs need less delay.
+CLUSTER_UPDATE_KEEPOUT ?=
 # Pin access: 1 in the ECO's session (every net routed again), session in one of its own
 CLUSTER_UPDATE_PIN_ACCESS ?= 1
 # Router passes: the top's flow stops at twelve (config.mk)
