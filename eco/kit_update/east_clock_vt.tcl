@@ -16,7 +16,7 @@ if {$east_ends eq ""} {
 }
 proc east_worst {kind ends} {
   set paths [find_timing_paths -path_delay $kind -to $ends]
-  return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] * 1e12 : 1e6}]
+  return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e6}]
 }
 set before_setup [east_worst max $east_ends]
 set before_hold [east_worst min $east_ends]

@@ -11,6 +11,7 @@
 #
 # ::hold_vt_margin (ps, default 0): endpoints under it count as misses
 # ::hold_vt_setup (ps, default 10): setup slack that a step must leave through its cell
+# Slacks are read in the session's time unit, ps (the kit's Liberty).
 
 set hold_vt_margin [expr {[info exists ::hold_vt_margin] ? $::hold_vt_margin : 0.0}]
 set hold_vt_setup [expr {[info exists ::hold_vt_setup] ? $::hold_vt_setup : 10.0}]
@@ -35,14 +36,14 @@ proc hold_vt_worst {kind name {to 0}} {
   if {![llength $paths]} {
     return 1e6
   }
-  return [expr {[get_property [lindex $paths 0] slack] * 1e12}]
+  return [expr {[get_property [lindex $paths 0] slack]}]
 }
 
 set hold_vt_steps 0
 set hold_vt_refused 0
 for {set round 1} {$round <= 3} {incr round} {
   set misses {}
-  foreach path [find_timing_paths -path_delay min -slack_max [expr {$hold_vt_margin * 1e-12}] \
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_vt_margin \
                   -group_path_count 5000 -endpoint_path_count 1] {
     lappend misses [get_full_name [get_property $path endpoint]]
   }
@@ -53,7 +54,7 @@ for {set round 1} {$round <= 3} {incr round} {
       set end_pin [get_ports $end]
     }
     set path [lindex [find_timing_paths -path_delay min -to $end_pin] 0]
-    if {$path eq "" || [get_property $path slack] * 1e12 >= $hold_vt_margin} continue
+    if {$path eq "" || [get_property $path slack] >= $hold_vt_margin} continue
     # Names first: a swap leaves the path's objects stale
     set candidates {}
     foreach point [get_property $path points] {
