@@ -107,8 +107,9 @@ CLUSTER_UPDATE_HOLD_MARGIN ?= 3
 # south-east corner, where the 256 DLP inputs come in, and its router ended with 304
 # markers, every one there (cluster-update-7); kept out of that corner (665 0 681.102 10)
 # on cluster-eco-11, the cells crowded the area beside it and global routing overflowed
-# there (cluster-update-8). The south-east registers' clock is made faster instead
-# (eco/kit_update/east_clock_vt.tcl), so that the DLP inputs need less delay.
+# there (cluster-update-8). A faster clock for the south-east registers (their clock
+# buffers to SLVT) would have taken setup into them at SS from -40.1 to -103.1 ps
+# (cluster-update-9): the DLP inputs miss setup at SS and hold at FF at once.
 CLUSTER_UPDATE_KEEPOUT ?=
 # Pin access: 1 in the ECO's session (every net routed again), session in one of its own
 CLUSTER_UPDATE_PIN_ACCESS ?= 1
