@@ -9,9 +9,9 @@ stamps the DLP and a CRC-64 on every flit on its way to the PHY. The top holds t
 fabric retiming slices, the ACK/NAK and DLP registers, and the APB register block.
 
 `signoff run` reads SIGNOFF PASS for both levels of the frozen design (`ftx_port` on
-port-eco-6, `ftx_cluster` on cluster-eco-10). The design is not signed off, because flat
-timing across the hierarchy fails and `make signoff` has not been run whole
-(`signoff/pending`).
+port-eco-6, `ftx_cluster` on cluster-eco-10). The design is not signed off: flat timing
+across the hierarchy fails, on slew at the partition pins that the partition views did not
+limit, and `make signoff` has not been run whole (`signoff/pending`).
 
 The partition's run of record is port-eco-6 (variant `eco3`), the third ECO round on its
 routed run port-route-5: threshold-voltage swaps that widen `phy_credit_q`'s window
@@ -34,7 +34,7 @@ only): no xp33 cell, pins, outline, SRAMs and tap cells kept (FIXED), `make
 eco-update-port` and the scan shift through its four chains pass; sign-off reads SIGNOFF
 OPEN, with setup at SS (-35.3 ps, 8 endpoints), hold at FF (-9.4 ps, fabric inputs), slew
 on six pins and port register skew (61.2 ps at FF) open, and the frozen logic comparison
-a `tool:` row. At the top the update did not finish: on cluster-eco-10 its detailed router stalled twice at about 1,200 and 1,500 violations (cluster-update-4 and -5, stopped), so the top's update has no routed database and its sign-off, update check, scan shift and targets have not run (`runs/kit_update.rst`). Each open item is a row in
+a `tool:` row. At the top the update has no clean routed database: its router ends with markers in the die's south-east corner, where the DLP inputs enter and miss setup at SS and hold at FF at once under the updated kit (cluster-update-4 to -9, last 205 markers), so its sign-off, update check, scan shift and targets have not run (`runs/kit_update.rst`). Each open item is a row in
 `signoff/pending`.
 
 ![ftx_cluster routed](runs/images/ftx_cluster_route.png)
@@ -166,14 +166,17 @@ Each failing or open sign-off item has its row in `signoff/pending`. Beyond thos
   the distance from the clock pin to the farthest partition.
 - Every signal and clock that crosses the partition row runs about 247 um on M7 without
   a repeater; their slew passes in cluster-eco-10.
-- Flat timing across the hierarchy (`make flat-timing`, port-eco-6 and cluster-eco-10)
-  fails: setup -140.7 ps (func, slow) on the DLP trunk into `u_port1/dlp_q[5]`, inside
-  the partition, where sign-off through the partition's Liberty view meets setup at every
-  pin; hold -41.6 ps (func, slow), -15.5 ps (func, fast), -45.2 ps (shift, slow) and
-  -3.7 ps (shift, fast); hold inside the partition copies +8.1 ps at the fast corner. The
-  flat run derates every cell and net of both clock paths by 5%, the partitions' own
-  trees included, where the view carries those trees in its arcs; whether that accounts
-  for the gap was not checked.
+- Flat timing across the hierarchy (`make flat-timing`) fails on cluster-eco-10: setup
+  -140.7 ps (func, slow) at `u_port1/dlp_q[5]` and 166 pins over their slew limit. The
+  cause is a design fault that sign-off through the partition views cannot see: the views
+  gave the partition pins no slew limit, and 171 partition inputs take 330 ps to 1.51 ns
+  of slew at SS. The views now carry the kit's 320 ps limit (`make cluster-slew-views`),
+  and the slew round (`make cluster-eco-slew`, `make cluster-eco-slew2`, cluster-eco-11 and
+  -12) brings every partition pin within it; cluster-eco-12 still misses setup at SS by
+  46.7 ps and hold at FF by 7.0 ps, so it is not yet the run of record, and neither its
+  full sign-off nor flat timing on it has run (`runs/cluster_route.rst`, Fourteenth pass).
+  Flat timing's earlier hold misses came from its port budget reference, which now matches
+  sign-off's (`flow/ftx_cluster/port_reference.tcl`).
 - The late kit update is not signed off at either level. At the partition, after two
   rounds (port-update-9), setup at SS (-35.3 ps on paths with every cell but their delay
   cells in SLVT), hold at FF (-9.4 ps on fabric inputs), slew on six pins and port
