@@ -231,6 +231,24 @@ cluster-eco-slew2: cluster-slew-views
 	$(CLUSTER_ORFS) FLOW_VARIANT=$(CLUSTER_SLEW2_VARIANT) do-finish do-gds
 	$(CLUSTER_ORFS) FLOW_VARIANT=$(CLUSTER_SLEW2_VARIANT) run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl RUN_LOG_NAME_STEM=net_names
 
+# The slew round's third step (variant eco6): threshold-voltage swaps only, on eco5's routed
+# database (flow/ftx_cluster/eco_slew_vt_swaps.txt, from eco5's sign-off parasitics), run
+# before the incremental global route starts, so that every cell keeps its place and every
+# net its wires; no repair.
+CLUSTER_SLEW_VT_VARIANT := eco6
+.PHONY: cluster-eco-slew-vt
+cluster-eco-slew-vt: CLUSTER_STEP_THREADS = $(CLUSTER_ECO_THREADS)
+cluster-eco-slew-vt: CLUSTER_VIEWS = $(CLUSTER_SLEW_VIEWS)
+cluster-eco-slew-vt: cluster-slew-views
+	$(CLUSTER_ORFS) FLOW_VARIANT=$(CLUSTER_SLEW_VT_VARIANT) run RUN_SCRIPT=$(PROJECT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_BASE=$(CLUSTER_WORK)/results/asap7/ftx_cluster/$(CLUSTER_SLEW2_VARIANT) \
+	  ECO_DRC_REPORT=$(CLUSTER_WORK)/reports/asap7/ftx_cluster/$(CLUSTER_SLEW2_VARIANT)/5_route_drc.rpt \
+	  ECO_GRT_TCL=$(PROJECT)/flow/ftx_cluster/global_route.tcl \
+	  ECO_PRE_TCL=$(PROJECT)/flow/lib/vt_swaps.tcl ECO_VT_SWAPS=$(PROJECT)/flow/ftx_cluster/eco_slew_vt_swaps.txt \
+	  ECO_REPAIRS=none ECO_PRE_BEFORE_GRT=1 ECO_SDC=$(CLUSTER_ECO_SDC)
+	$(CLUSTER_ORFS) FLOW_VARIANT=$(CLUSTER_SLEW_VT_VARIANT) do-finish do-gds
+	$(CLUSTER_ORFS) FLOW_VARIANT=$(CLUSTER_SLEW_VT_VARIANT) run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl RUN_LOG_NAME_STEM=net_names
+
 # Nets that share a name with an instance, renamed in the final database in place
 # (flow/lib/net_names.tcl); the tree stage names its delay nets apart from cluster-route-6 on
 cluster-net-names:
