@@ -91,47 +91,8 @@ proc run {} {
   dict set figures unannotated [llength $missing]
 
   # Constraints
-  if {$clocks eq "propagated"} {
-    set ::clock_tree_built 1
-  }
-  # The port budgets take the top's own registers' mean clock arrival as sign-off does,
-  # where the partitions are macros (flow/ftx_cluster/port_reference.tcl).
-  set ::port_budget_exclude "u_port*/*"
-  if {[catch {read_sdc flow/ftx_cluster/$mode.sdc} message]} {
-    verdict 0 "flow/ftx_cluster/$mode.sdc read: $message"
+  if {![flat_constraints $mode $clocks $extra_sdc]} {
     return
-  }
-  if {$extra_sdc ne ""} {
-    if {[catch {read_sdc $extra_sdc} message]} {
-      verdict 0 "$extra_sdc read: $message"
-      return
-    }
-    note "constraints added from $extra_sdc"
-  }
-
-  check_ocv 5
-
-  # The top's SDC bounds the held configuration data at the partition pins, which are
-  # leaf pins while the partition is a macro. Flat they are hierarchical, where OpenSTA
-  # takes no -to, so the same bound is set through them.
-  set held [get_pins -quiet {u_port*/cfg_write u_port*/cfg_addr[*] u_port*/cfg_wdata[*]}]
-  if {[llength $held] && [get_property [lindex $held 0] is_hierarchical]} {
-    set_max_delay 2500 -ignore_clock_latency -from [get_clocks clk_apb] -through $held
-  }
-
-  # OpenSTA passes no clock edge through an ICG whose SE is held high, as in scan shift,
-  # and would leave every register behind a gate untimed. In shift the gate passes every
-  # edge, which is modelled with SE low and the enable free.
-  if {$mode eq "shift"} {
-    set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *]
-    if {[llength $gates]} {
-      set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
-    }
-  }
-  if {$clocks eq "propagated"} {
-    set_propagated_clock [all_clocks]
-  } else {
-    note "ideal clocks: for a database without a clock tree only"
   }
 
   foreach clock {clk_link clk_apb} {
