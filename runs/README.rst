@@ -592,7 +592,7 @@ what followed.
      - ``port_route.rst``
    * - cluster-eco-10 on cluster-eco-9 (variant eco3)
      - ftx_cluster
-     - ECO round 2, threshold-voltage swaps, GDS (sign-off figures, recorded, SIGNOFF PASS); the top's run of record
+     - ECO round 2, threshold-voltage swaps, GDS (sign-off figures, recorded, SIGNOFF PASS)
      - +0.9
      - 0
      - +0.8
@@ -650,6 +650,66 @@ what followed.
      - 1,658 (router)
      -
      - ``kit_update.rst``
+   * - cluster-update-7 on cluster-eco-10 (variant update)
+     - ftx_cluster
+     - kit update ECO with hold by threshold voltage first, GDS; router ended its twelve passes with markers, all in the die's south-east corner
+     -
+     -
+     -
+     -
+     - 304 (router)
+     -
+     - ``kit_update.rst``
+   * - cluster-eco-11 on cluster-eco-10 (variant eco4)
+     - ftx_cluster
+     - ECO round 3, slew repair into the partitions against views with the kit's slew limit, GDS (sign-off figures, slack and electrical only)
+     - -88.1
+     - -1,430
+     - -4.0
+     - 0
+     - 33 (router)
+     -
+     - ``cluster_route.rst``
+   * - cluster-update-8 on cluster-eco-11 (variant update, south-east corner kept out)
+     - ftx_cluster
+     - kit update ECO, stopped by the incremental global route (GRT-0232), 4,135 congestion markers beside the corner
+     -
+     -
+     -
+     - overflow
+     -
+     -
+     - ``kit_update.rst``
+   * - cluster-eco-12 on cluster-eco-11 (variant eco5)
+     - ftx_cluster
+     - ECO round 4, slew, setup and hold repair, GDS (sign-off figures, slack and electrical only)
+     - -46.7
+     - -274
+     - -7.0
+     - 0
+     - 0 (router)
+     -
+     - ``cluster_route.rst``
+   * - cluster-update-9 on cluster-eco-11 (variant updatex)
+     - ftx_cluster
+     - kit update ECO, GDS; router ended its twenty passes with markers
+     -
+     -
+     -
+     -
+     - 205 (router)
+     -
+     - ``kit_update.rst``
+   * - cluster-eco-13 on cluster-eco-12 (variant eco6)
+     - ftx_cluster
+     - ECO round 5, threshold-voltage swaps, GDS (sign-off figures, recorded, SIGNOFF PASS); the top's run of record
+     - +1.4
+     - 0
+     - +0.7
+     - 0
+     - 0 (no net routed again)
+     -
+     - ``cluster_route.rst``
 
 Hold is at the fast corner from the clock tree on. The figures of clock-tree and
 global-route rows are the flow's own, with placement or global-route parasitics; the

@@ -5,7 +5,7 @@ name = "ftx_cluster_update"
 
 [vars]
 variant = "update"
-start = "eco3"
+start = "eco6"
 
 [files]
 # the frozen RTL synthesized with the updated kit (make cluster-update-synth)
