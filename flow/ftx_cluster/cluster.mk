@@ -249,6 +249,26 @@ cluster-eco-slew-vt: cluster-slew-views
 	$(CLUSTER_ORFS) FLOW_VARIANT=$(CLUSTER_SLEW_VT_VARIANT) do-finish do-gds
 	$(CLUSTER_ORFS) FLOW_VARIANT=$(CLUSTER_SLEW_VT_VARIANT) run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl RUN_LOG_NAME_STEM=net_names
 
+# A round for flat timing (variant eco7) on eco6's routed database: threshold-voltage
+# swaps and nine trunk repeaters to a stronger drive (flow/ftx_cluster/eco_flat_swaps.txt,
+# from flat timing of eco6, flow/lib/flat_vt_whatif.tcl), before the incremental global
+# route starts; no repair. The resized cells are legalized and their nets routed again;
+# pin access is checked in a session of its own, so that every other net keeps its wires.
+CLUSTER_FLAT_VARIANT := eco7
+.PHONY: cluster-eco-flat
+cluster-eco-flat: CLUSTER_STEP_THREADS = $(CLUSTER_ECO_THREADS)
+cluster-eco-flat: CLUSTER_VIEWS = $(CLUSTER_SLEW_VIEWS)
+cluster-eco-flat: cluster-slew-views
+	$(CLUSTER_ORFS) FLOW_VARIANT=$(CLUSTER_FLAT_VARIANT) run RUN_SCRIPT=$(PROJECT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_BASE=$(CLUSTER_WORK)/results/asap7/ftx_cluster/$(CLUSTER_SLEW_VT_VARIANT) \
+	  ECO_DRC_REPORT=$(CLUSTER_WORK)/reports/asap7/ftx_cluster/$(CLUSTER_SLEW_VT_VARIANT)/5_route_drc.rpt \
+	  ECO_GRT_TCL=$(PROJECT)/flow/ftx_cluster/global_route.tcl \
+	  ECO_PRE_TCL=$(PROJECT)/flow/lib/vt_swaps.tcl ECO_VT_SWAPS=$(PROJECT)/flow/ftx_cluster/eco_flat_swaps.txt \
+	  ECO_REPAIRS=none ECO_PRE_BEFORE_GRT=1 ECO_SDC=$(CLUSTER_ECO_SDC) ECO_PIN_ACCESS=session \
+	  DETAILED_ROUTE_END_ITERATION=20
+	$(CLUSTER_ORFS) FLOW_VARIANT=$(CLUSTER_FLAT_VARIANT) do-finish do-gds
+	$(CLUSTER_ORFS) FLOW_VARIANT=$(CLUSTER_FLAT_VARIANT) run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl RUN_LOG_NAME_STEM=net_names
+
 # Nets that share a name with an instance, renamed in the final database in place
 # (flow/lib/net_names.tcl); the tree stage names its delay nets apart from cluster-route-6 on
 cluster-net-names:

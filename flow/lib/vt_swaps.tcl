@@ -3,7 +3,8 @@
 #
 # ECO_VT_SWAPS: the list, a line each: instance, its master, the new master, as
 # flow/lib/vt_whatif.tcl writes them. A cell that is not the master its line names stops
-# the round.
+# the round. A line may also name another drive strength; eco.tcl then legalizes the
+# cell and routes its nets again.
 
 set swaps_file $::env(ECO_VT_SWAPS)
 set handle [open $swaps_file]
