@@ -7,13 +7,16 @@
 # VT_MODE      mode (func or shift), VT_CORNER the corner (SS, TT or FF)
 # VT_ROOT      the checkout whose constraints are read (the project's root)
 # VT_APPLY     optional: swap lists (files) applied first, in order
-# VT_KIND      optional: max writes a setup list, min a hold list, to VT_OUT
+# VT_KIND      optional: max writes a setup list, max_delay a setup list of delay cells,
+#              min a hold list, to VT_OUT
 # VT_LIMIT     the slack in ps under which an endpoint's worst path is taken (3 for max,
 #              1 for min if not given)
 # VT_SKIP      optional: a glob of endpoints left out (the PHY credit inputs, say)
 #
 # A setup list takes every cell of each worst path to SLVT, but delay cells, cells in
-# SLVT already and the capturing register. A hold list takes each buffer and delay cell
+# SLVT already and the capturing register. A setup list of delay cells takes each delay
+# cell of each worst path one step down (RVT to LVT, LVT to SLVT), for paths whose hold
+# at the other corner has room, which a session there judges. A hold list takes each buffer and delay cell
 # of each worst path one step up (SLVT to LVT, LVT to RVT). A cell is listed once, for
 # the first path that reaches it. Each line of a list reads: instance, its master,
 # the new master. The session prints the worst setup and hold slack and the endpoints
