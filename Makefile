@@ -14,9 +14,9 @@ PORT_RESULTS = $(PORT_WORK)/results/asap7/ftx_port/base
 # The partition variant that the top's views, sign-off and the project's own checks read:
 # eco3, the third ECO round on the flow's routed run (base; rounds eco and eco2 between)
 PORT_VARIANT ?= eco3
-# The top's variant alike: eco6, the fifth ECO round on the flow's routed run (base;
-# rounds eco2 to eco5 between)
-CLUSTER_VARIANT ?= eco6
+# The top's variant alike: eco7, the sixth ECO round on the flow's routed run (base;
+# rounds eco2 to eco6 between)
+CLUSTER_VARIANT ?= eco7
 PORT_ORFS = OMP_NUM_THREADS=$(PORT_STEP_THREADS) $(MAKE) -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(PROJECT)/flow/ftx_port/config.mk WORK_HOME=$(PORT_WORK) NUM_CORES=$(PORT_STEP_THREADS)
 
@@ -225,6 +225,7 @@ signoff-cluster: signoff-cluster-route signoff-port
 	$(MAKE) -j1 cluster-eco-slew
 	$(MAKE) -j1 cluster-eco-slew2
 	$(MAKE) -j1 cluster-eco-slew-vt
+	$(MAKE) -j1 cluster-eco-flat
 
 signoff-port-update: signoff-port
 	$(MAKE) -j1 port-update

@@ -83,11 +83,11 @@ port-update-views:
 # Top: the same swaps and repairs on the top's routed database, against the updated
 # partition views. As in the top's own ECO, pins left without access move their new
 # neighbours away, and every net of an instance on a changed net is routed again.
-# It starts from the top's run of record (eco6: its ECO, its threshold-voltage swaps, the
-# slew repair into the partitions and the swaps after it),
+# It starts from the top's run of record (eco7: its ECO, its threshold-voltage swaps, the
+# slew repair into the partitions, and the swaps and trunk repeaters after it),
 # and a cell swapped to another threshold voltage keeps its wires and place (only
 # routing and cut layer shapes are compared: the kit's flavours differ in implant).
-CLUSTER_UPDATE_BASE ?= eco6
+CLUSTER_UPDATE_BASE ?= eco7
 CLUSTER_UPDATE_VARIANT ?= update
 # Free sites on either side of a new or moved cell. With none (as cluster-update-3 ran)
 # the router's violations on cluster-eco-10 stayed at 1,234 from its eighth pass on

@@ -702,7 +702,7 @@ what followed.
      - ``kit_update.rst``
    * - cluster-eco-13 on cluster-eco-12 (variant eco6)
      - ftx_cluster
-     - ECO round 5, threshold-voltage swaps, GDS (sign-off figures, recorded, SIGNOFF PASS); the top's run of record
+     - ECO round 5, threshold-voltage swaps, GDS (sign-off figures, SIGNOFF PASS)
      - +1.4
      - 0
      - +0.7
@@ -710,6 +710,26 @@ what followed.
      - 0 (no net routed again)
      -
      - ``cluster_route.rst``
+   * - cluster-eco-14 on cluster-eco-13 (variant eco7)
+     - ftx_cluster
+     - ECO round 6, threshold-voltage swaps and nine trunk repeaters for flat timing, GDS (sign-off figures, recorded, SIGNOFF PASS); the top's run of record
+     - +0.9
+     - 0
+     - +0.6
+     - 0
+     - 0 (router)
+     -
+     - ``cluster_route.rst``
+   * - cluster-update-10 on cluster-eco-13 (variant update)
+     - ftx_cluster
+     - kit update ECO, GDS (sign-off figures, slack, electrical and clocks only)
+     - -109.8
+     - -2,603
+     - -41.9
+     - 0
+     - 0 (router)
+     -
+     - ``kit_update.rst``
 
 Hold is at the fast corner from the clock tree on. The figures of clock-tree and
 global-route rows are the flow's own, with placement or global-route parasitics; the

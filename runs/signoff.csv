@@ -2,20 +2,20 @@ name,figure,value
 ftx_cluster,bench_nak_replay_cycles,7
 ftx_cluster,bench_nak_replay_worst_cycles,14
 ftx_cluster,bench_port_gbps,281.63
-ftx_cluster,cell_area_um2,5126.75
+ftx_cluster,cell_area_um2,5127.41
 ftx_cluster,core_area_um2,182282
 ftx_cluster,die_area_um2,182794
 ftx_cluster,excepted_endpoints,1056
 ftx_cluster,exceptions,22
-ftx_cluster,hold_slack_ns,0.000749
+ftx_cluster,hold_slack_ns,0.000616
 ftx_cluster,max_delays_ns,13.409
 ftx_cluster,multicycles,21
 ftx_cluster,period_ns,0.909
-ftx_cluster,power_mw,341.965
-ftx_cluster,setup_slack_ns,0.00144
+ftx_cluster,power_mw,342.04
+ftx_cluster,setup_slack_ns,0.000925
 ftx_cluster,synth_cells,21059
 ftx_cluster,timed_endpoints,38432
-ftx_cluster,wire_length_um,308173
+ftx_cluster,wire_length_um,308198
 ftx_port,bench_nak_replay_cycles,7
 ftx_port,bench_nak_replay_worst_cycles,14
 ftx_port,bench_port_gbps,281.63

@@ -4,9 +4,10 @@ include = ["signoff/ftx_cluster_common.toml"]
 # base: the flow's routed run; eco2: after the ECO stage (make cluster-eco); eco3: after
 # its second round of threshold-voltage swaps (make cluster-eco-vt); eco4 and eco5: the
 # slew repair into the partitions (make cluster-eco-slew, cluster-eco-slew2); eco6: its
-# threshold-voltage swaps (make cluster-eco-slew-vt), the run of record
+# threshold-voltage swaps (make cluster-eco-slew-vt); eco7: swaps and trunk repeaters for
+# flat timing (make cluster-eco-flat), the run of record
 [vars]
-variant = "eco6"
+variant = "eco7"
 
 [files]
 synth = "build/ftx_cluster/results/asap7/ftx_cluster/base/1_2_yosys.v"

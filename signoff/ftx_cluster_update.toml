@@ -5,7 +5,7 @@ name = "ftx_cluster_update"
 
 [vars]
 variant = "update"
-start = "eco6"
+start = "eco7"
 
 [files]
 # the frozen RTL synthesized with the updated kit (make cluster-update-synth)

@@ -9,9 +9,9 @@ stamps the DLP and a CRC-64 on every flit on its way to the PHY. The top holds t
 fabric retiming slices, the ACK/NAK and DLP registers, and the APB register block.
 
 `signoff run` reads SIGNOFF PASS for both levels of the frozen design (`ftx_port` on
-port-eco-6, `ftx_cluster` on cluster-eco-13). The design is not signed off: flat timing
-across the hierarchy fails (setup -65.6 ps on the DLP and ACK/NAK trunks into ports 0
-and 1, hold -6.5 ps on the PHY credit inputs), the late kit update is not signed off at
+port-eco-6, `ftx_cluster` on cluster-eco-14). The design is not signed off: flat timing
+across the hierarchy fails on the PHY credit registers (setup -20.8 ps at slow, hold
+-6.6 ps at fast), the late kit update is not signed off at
 either level, and `make signoff` has not been run whole (`signoff/pending`).
 
 The partition's run of record is port-eco-6 (variant `eco3`), the third ECO round on its
@@ -21,13 +21,14 @@ mean clock arrival. All 27 checks that apply pass, DRC on the drawn windows, LVS
 drop, equiv, rtl, gatesim, bench, coverage and mutants among them: setup +0.7 ps at SS,
 hold +3.7 ps at FF, port register skew 42.8 ps at FF against 45.45 ps
 (`runs/port_route.rst`, port-eco-6).
-The top's run of record is cluster-eco-13 (variant `eco6`), on its routed run
+The top's run of record is cluster-eco-14 (variant `eco7`), on its routed run
 cluster-route-9 with the partitions FIXED: the top's ECO (cluster-eco-9, variant `eco2`,
 which reads the level's own constraints), a round of threshold-voltage swaps
 (cluster-eco-10, `eco3`), slew repair into the partitions against views that carry the
-kit's slew limit on their pins (cluster-eco-11 and -12, `eco4` and `eco5`), and a second
-round of swaps (cluster-eco-13). Sign-off reads it through those views: setup +1.4 ps at
-SS (`fab_p0_valid`), hold +0.7 ps at FF (the PHY credit input of port 7), port register
+kit's slew limit on their pins (cluster-eco-11 and -12, `eco4` and `eco5`), a second
+round of swaps (cluster-eco-13, `eco6`), and swaps and stronger trunk repeaters for flat
+timing (cluster-eco-14). Sign-off reads it through those views: setup +0.9 ps at SS
+(`fab_p0_valid`), hold +0.6 ps at FF (the PHY credit input of port 7), port register
 skew and every slew pass, as do DRC on the drawn windows, LVS, mutants, coverage and
 `levels`, 29 checks in all (`runs/cluster_route.rst`, Fourteenth pass).
 
@@ -43,7 +44,7 @@ a `tool:` row. At the top the update has no clean routed database: its router en
 
 ![ftx_cluster routed](runs/images/ftx_cluster_route.png)
 
-The routed cluster (run cluster-eco-13), drawn by `flow/lib/layout_image.tcl`, which
+The routed cluster (run cluster-eco-14), drawn by `flow/lib/layout_image.tcl`, which
 at this scale shows the outlines, the partitions' supply straps and the pins: the eight
 partitions in a row, port 0 at the west; the fabric slices and the ACK/NAK trunk lie in
 the north channel, the PHY port buffers and the DLP trunk in the south channel. The
@@ -55,22 +56,22 @@ before them, whose swaps change no shape that they draw.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_link | 909 ps | ftx_port (sign-off, extracted): setup met at every corner (worst +0.7 ps at SS), hold met at every corner (worst +3.7 ps at FF). ftx_cluster (sign-off on port-eco-6's views with the kit's slew limit): setup met at every corner (worst +1.4 ps at SS, `fab_p0_valid`), hold met at every corner (worst +0.7 ps at FF, `phy_p7_credit`). Flat timing across the hierarchy: setup -65.6 ps at slow, hold -6.5 ps at fast | port-eco-6, cluster-eco-13 |
+| clk_link | 909 ps | ftx_port (sign-off, extracted): setup met at every corner (worst +0.7 ps at SS), hold met at every corner (worst +3.7 ps at FF). ftx_cluster (sign-off on port-eco-6's views with the kit's slew limit): setup met at every corner (worst +0.9 ps at SS, `fab_p0_valid`), hold met at every corner (worst +0.6 ps at FF, `phy_p7_credit`). Flat timing across the hierarchy: setup -20.8 ps at slow, hold -6.6 ps at fast, the PHY credit registers | port-eco-6, cluster-eco-14 |
 | flit rate, slowest port | at least 281.6 Gb/s | 281.63 Gb/s | bench-5, `test=workload` |
 | NAK to first replayed beat | at most 8 cycles | 7 from an open boundary, 14 at the worst phase | bench-5, `test=nak` |
 | cells per partition | about 22,000 (ceiling 44,000) | 31,598 routed, 2,478 of them delay cells (HB1xp67 to HB4xp67 in its netlist) | port-eco-6 (`make targets`; delay cells counted in `6_final.v`) |
-| cells at the top | about 13,000 (ceiling 26,000) | 37,900 placed (21,059 after synthesis) | cluster-eco-13 (`make targets`, sign-off `size`) |
-| whole cluster | about 190,000 placed cells | 290,684 cells, each partition copy counted (290,716 leaf cells in the flat netlist) | port-eco-6, cluster-eco-13 (`make targets`) |
-| SLVT share | at most 35% of cells | 26.9% partition, 24.2% top, 26.5% whole cluster | port-eco-6, cluster-eco-13 (`make targets`) |
+| cells at the top | about 13,000 (ceiling 26,000) | 37,900 placed (21,059 after synthesis) | cluster-eco-14 (`make targets`, sign-off `size`) |
+| whole cluster | about 190,000 placed cells | 290,684 cells, each partition copy counted (290,716 leaf cells in the flat netlist) | port-eco-6, cluster-eco-14 (`make targets`) |
+| SLVT share | at most 35% of cells | 26.9% partition, 24.8% top, 26.6% whole cluster | port-eco-6, cluster-eco-14 (`make targets`) |
 | partition utilization | 52% at start | 51.6% at start, 55.9% routed | port-route-5, port-eco-6 (`make targets`) |
-| outline | about 2.5:1, long edge south | 681.102 x 268.380 um (2.54:1); partition 80.352 x 245.700 um | cluster-eco-13 (`make targets`) |
-| top channels | at most 12 um | north 11.88 um, south 10.80 um, gaps 4.32 um | cluster-eco-13 (`make targets`) |
-| clock arrival at port registers | partition clock pins within 35 ps of their mean; port registers within 105 ps of the flat mean | pass: partition pins within 7.8 ps, the partitions' port registers within 35.3 ps and the top's within 73.6 ps of the flat mean (725.8 ps, slow corner) | port-eco-6, cluster-eco-13 (`make targets`) |
-| scan | four chains per partition, two `clk_link` and one `clk_apb` chain at the top | 1,578/1,579/1,579/1,579 per partition, every SRAM chip enable low through the shift; top chains shift; all on the routed databases, and the partition's chains on its kit update too | port-eco-6, cluster-eco-13, port-update-9 (`make checks`, `make scan-shift-port PORT_VARIANT=update2`) |
-| mutants | 85% of 30, 70% of 20 in control | pass at both levels (sign-off `mutants`) | port-eco-6 and cluster-eco-13 sign-off, bench-5 |
-| coverage | 90% of lines and branches | pass at both levels (sign-off `coverage`) | port-eco-6 and cluster-eco-13 sign-off, bench-5 |
+| outline | about 2.5:1, long edge south | 681.102 x 268.380 um (2.54:1); partition 80.352 x 245.700 um | cluster-eco-14 (`make targets`) |
+| top channels | at most 12 um | north 11.88 um, south 10.80 um, gaps 4.32 um | cluster-eco-14 (`make targets`) |
+| clock arrival at port registers | partition clock pins within 35 ps of their mean; port registers within 105 ps of the flat mean | pass: partition pins within 7.9 ps, the partitions' port registers within 35.5 ps and the top's within 73.7 ps of the flat mean (725.7 ps, slow corner) | port-eco-6, cluster-eco-14 (`make targets`) |
+| scan | four chains per partition, two `clk_link` and one `clk_apb` chain at the top | 1,578/1,579/1,579/1,579 per partition, every SRAM chip enable low through the shift; top chains shift; all on the routed databases, and the partition's chains on its kit update too | port-eco-6, cluster-eco-14, port-update-9 (`make checks`, `make scan-shift-port PORT_VARIANT=update2`) |
+| mutants | 85% of 30, 70% of 20 in control | pass at both levels (sign-off `mutants`) | port-eco-6 and cluster-eco-14 sign-off, bench-5 |
+| coverage | 90% of lines and branches | pass at both levels (sign-off `coverage`) | port-eco-6 and cluster-eco-14 sign-off, bench-5 |
 | no unknown control output after reset | four-state run | none unknown | `make xcheck` |
-| sign-off | SIGNOFF PASS at both levels | ftx_port (port-eco-6): SIGNOFF PASS, 27 checks pass. ftx_cluster (cluster-eco-13): SIGNOFF PASS, 29 checks pass (DRC on the drawn windows, LVS, mutants, coverage and `levels` among them). The design is not signed off: `make flat-timing` fails, the kit update is not signed off, and `make signoff` has not been run whole | port-eco-6, cluster-eco-13 (`signoff run --record`, `runs/port_route.rst`, `runs/cluster_route.rst`) |
+| sign-off | SIGNOFF PASS at both levels | ftx_port (port-eco-6): SIGNOFF PASS, 27 checks pass. ftx_cluster (cluster-eco-14): SIGNOFF PASS, 29 checks pass (DRC on the drawn windows, LVS, mutants, coverage and `levels` among them). The design is not signed off: `make flat-timing` fails, the kit update is not signed off, and `make signoff` has not been run whole | port-eco-6, cluster-eco-14 (`signoff run --record`, `runs/port_route.rst`, `runs/cluster_route.rst`) |
 | late kit update | no xp33 instance at any level, every target met, netlists equivalent to the frozen RTL, outlines, pins and macros unchanged | ftx_port (port-update-9, the second round on port-eco-6): no xp33 instance, SRAMs, tap cells, die and pins as signed off and FIXED (`make eco-update-port`, sign-off `frozen` pins, pin order, outline), equivalent to the frozen RTL resynthesized with the updated kit (`equiv`) and to the RTL (`rtl`), DRC, LVS, IR drop, mutants and coverage pass, scan shift through its four chains passes; SIGNOFF OPEN: setup -35.3 ps at SS, hold -9.4 ps at FF, slew on 6 pins at SS and port register skew 61.2 ps at FF open, and the frozen logic comparison is a `tool:` row; 7,579 cells resized, 292 added, 0 removed. ftx_cluster: the update's router stalled on cluster-eco-10 (cluster-update-4 and -5, stopped at about 1,200 and 1,500 violations), so its sign-off, `make eco-update-cluster`, scan shift and targets are not run | port-update-9 (`signoff run signoff/ftx_port_update.toml --record`), `runs/kit_update.rst` |
 
 The runs and their records are in `runs/` (table in `runs/README.rst`). What is not met
@@ -111,10 +112,10 @@ Other targets:
 | `make port-place`, `port-cts`, `port-route`, `port-final`, `port-views` | the partition stage by stage, and its LEF and one Liberty view per corner |
 | `make cluster-place`, `cluster-cts`, `cluster-grt`, `cluster-drt`, `cluster-final` | the top stage by stage, on its copy of the partition views (`make cluster-views`; `PORT_VIEW_STAGE=4_cts` with its own `PORT_VIEWS` writes interim views from the partition's tree) |
 | `make port-eco`, `port-eco2`, `port-eco3` | the partition's three ECO rounds on its routed database (variants `eco`, `eco2`, `eco3`; edits in `flow/ftx_port/eco_edits.tcl`, `eco_hold_edits.tcl` and `eco_window_edits.tcl`), each a reroute of the changed nets, fill, final report and GDS; `eco3` is the partition's variant of record (`PORT_VARIANT`) |
-| `make cluster-eco`, `cluster-eco-vt`, `cluster-eco-slew`, `cluster-eco-slew2`, `cluster-eco-slew-vt` | the top's ECO on its routed database with the level's own constraints (variant `eco2`, against the partition's `eco2` views), its round of threshold-voltage swaps (variant `eco3`, `flow/ftx_cluster/eco_top_vt.tcl`, against the signed partition's views), the slew repair into the partitions and its second step (variants `eco4` and `eco5`, against those views with the kit's slew limit, `make cluster-slew-views`), and a second round of swaps (variant `eco6`, `flow/ftx_cluster/eco_slew_vt_swaps.txt`), the top's run of record (`CLUSTER_VARIANT`) |
+| `make cluster-eco`, `cluster-eco-vt`, `cluster-eco-slew`, `cluster-eco-slew2`, `cluster-eco-slew-vt`, `cluster-eco-flat` | the top's ECO on its routed database with the level's own constraints (variant `eco2`, against the partition's `eco2` views), its round of threshold-voltage swaps (variant `eco3`, `flow/ftx_cluster/eco_top_vt.tcl`, against the signed partition's views), the slew repair into the partitions and its second step (variants `eco4` and `eco5`, against those views with the kit's slew limit, `make cluster-slew-views`), a second round of swaps (variant `eco6`, `flow/ftx_cluster/eco_slew_vt_swaps.txt`), and swaps with nine stronger trunk repeaters for flat timing (variant `eco7`, `flow/ftx_cluster/eco_flat_swaps.txt`), the top's run of record (`CLUSTER_VARIANT`) |
 | `make kit-update` | the late kit update derived from the installed kit (`eco/kit_update/derive_kit.py`) into `build/kit_update` |
 | `make port-update`, `port-update2`, `port-update-synth`, `port-update-views` | the partition's kit-update ECO on `eco3` (variant `update`) and its round of threshold-voltage swaps (variant `update2`, `PORT_UPDATE_VARIANT`), the frozen RTL synthesized with the updated kit, and the updated views for the top |
-| `make cluster-update`, `cluster-update-synth` | the top's kit-update ECO on its run of record (`CLUSTER_UPDATE_BASE`, `eco6`), and its RTL synthesized with the updated kit |
+| `make cluster-update`, `cluster-update-synth` | the top's kit-update ECO on its run of record (`CLUSTER_UPDATE_BASE`, `eco7`), and its RTL synthesized with the updated kit |
 | `make eco-update-port`, `eco-update-cluster`, `eco-update-bad` | the update's own check (no xp33 cell, macros, tap cells and die in place and FIXED, resized cells of the same function, added cells only buffers) and its bad inputs |
 | `make port-check`, `make cluster-check` | floorplan and placement checks of each level |
 | `make checks` | scan shift through every chain of both levels, and the four-state run (`checks/README.rst`) |
@@ -153,8 +154,8 @@ Each failing or open sign-off item has its row in `signoff/pending`. Beyond thos
   build folder, by the committed flow: the partition's routed run and three ECO rounds
   (1 h 5 min, then 19, 18 and 15 min, 8 to 10 threads), the top's flow on the
   partition's routed views (1 h 12 min), its ECO (57 min) and its round of swaps (8 min).
-  The slew round and the second round of swaps (cluster-eco-11 to -13) ran on that
-  machine's build folder and have not been rebuilt from an empty one. `make signoff` has
+  The slew round, the second round of swaps and the round for flat timing (cluster-eco-11
+  to -14) ran on that machine's build folder and have not been rebuilt from an empty one. `make signoff` has
   not been run whole in one piece.
 - The top's ECO (cluster-eco-9) and its first round of swaps read different partition
   views (the second and the third partition round), and its slew rounds and second round
@@ -162,33 +163,34 @@ Each failing or open sign-off item has its row in `signoff/pending`. Beyond thos
   cluster-eco` and `make cluster-slew-views` keep those in copies of their own. The rounds
   of swaps were chosen in sta on the earlier round's sign-off parasitics
   (`flow/lib/vt_whatif.tcl`) and read sign-off's own figures to the tenth of a
-  picosecond; their margins are thin (+0.7 and +1.4 ps of setup at SS, +3.7 and +0.7 ps of
+  picosecond; their margins are thin (+0.7 and +0.9 ps of setup at SS, +3.7 and +0.6 ps of
   hold at FF).
 - The PHY credit inputs set the top's hold (+0.7 ps, port 7): each port's window between
   setup at SS and hold at FF comes from the partition's `phy_credit_q` path and the top's
   clock arrival at that partition; port 0's clock pin was made later by one delay buffer
   (cluster-eco-10), and those of ports 4 and 7 earlier (cluster-eco-13), to fit it
   (`runs/cluster_route.rst`).
-- The top's tree takes 457.5 ps to the partitions' clock pins at the slow corner
-  (`make targets` on cluster-eco-13), against the 160 ps of top insertion that the OCV
+- The top's tree takes 457.4 ps to the partitions' clock pins at the slow corner
+  (`make targets` on cluster-eco-14), against the 160 ps of top insertion that the OCV
   share of the budget assumed. The partitions set that target: their own insertion and
   the distance from the clock pin to the farthest partition.
 - Every signal and clock that crosses the partition row runs about 247 um on M7 without
-  a repeater; their slew passes in cluster-eco-13.
-- Flat timing across the hierarchy (`make flat-timing`) fails on cluster-eco-13: setup
-  -65.6 ps (func, slow) at `u_port1/dlp_q[14]`, 72 endpoints on the DLP and ACK/NAK trunks
-  into ports 0 and 1 and on the PHY credit registers, and hold -6.5 ps (func, fast) at
-  the PHY credit registers of ports 7, 4 and 0; slew, capacitance and shift pass. The
-  partition views carry no slew limit of their own and give each input one setup and hold
-  time whatever its slew: on cluster-eco-10, 171 partition inputs took 330 ps to 1.51 ns of
-  slew at SS, which sign-off through the views could not see. The views the top now
-  reads carry the kit's 320 ps limit (`make cluster-slew-views`), and the slew rounds bring
-  every partition pin within it, but the trunks' slew-round repeaters are BUFx2 cells with
-  193 ps of slew at the pin, where the partition's delay cell behind it is slow, and
-  threshold voltage alone leaves port 0's PHY credit window 22.6 ps short in flat timing
-  (`runs/cluster_route.rst`, Fourteenth pass). The trunks need stronger repeaters, placed
-  and routed. Flat timing's earlier hold misses came from its port budget reference,
-  which now matches sign-off's (`flow/ftx_cluster/port_reference.tcl`).
+  a repeater; their slew passes in cluster-eco-14.
+- Flat timing across the hierarchy (`make flat-timing`) fails on cluster-eco-14, on the
+  PHY credit registers alone: setup -14.2 to -20.8 ps (func, slow) on all eight ports and
+  hold -6.6, -6.3 and -3.6 ps (func, fast) on ports 7, 4 and 0; slew, capacitance and shift
+  pass. Sign-off through the partition views meets those pins (hold +0.6 ps): the views
+  give each input one setup and hold time whatever its slew and carry no slew limit of
+  their own, and the flow's extraction, which flat timing reads, puts the partitions'
+  clock pins up to 18 ps earlier at SS than sign-off's. Port 0's window in flat timing is
+  about 23 ps short, which threshold voltage at the top cannot widen; the partition's
+  `phy_credit_q` path sets it. On cluster-eco-10 the same check had found 171 partition
+  inputs at 330 ps to 1.51 ns of slew, which sign-off could not see; the views the top now
+  reads carry the kit's 320 ps limit (`make cluster-slew-views`), the slew rounds brought
+  every pin within it, and the round for flat timing (cluster-eco-14) the DLP and ACK/NAK
+  trunks (`runs/cluster_route.rst`, Fourteenth pass). Flat timing's earlier hold misses
+  came from its port budget reference, which now matches sign-off's
+  (`flow/ftx_cluster/port_reference.tcl`).
 - The late kit update is not signed off at either level. At the partition, after two
   rounds (port-update-9), setup at SS (-35.3 ps on paths with every cell but their delay
   cells in SLVT), hold at FF (-9.4 ps on fabric inputs), slew on six pins and port
