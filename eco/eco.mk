@@ -138,6 +138,27 @@ cluster-update: kit-update
 	$(CLUSTER_UPDATE_ORFS) FLOW_VARIANT=$(CLUSTER_UPDATE_VARIANT) do-finish do-gds
 	$(CLUSTER_UPDATE_ORFS) FLOW_VARIANT=$(CLUSTER_UPDATE_VARIANT) run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl RUN_LOG_NAME_STEM=net_names
 
+# The top's second round on the first (variant update2): threshold-voltage swaps and
+# three repeaters to a stronger drive (eco/kit_update/top_update2_swaps.txt, chosen on the
+# first round's sign-off parasitics), before the incremental global route starts, so that
+# every other cell keeps its place and every other net its wires; no repair. The resized
+# cells are legalized and their nets routed again, pin access checked in a session of
+# its own. It reads the updated kit's Liberty and the
+# first round's own extraction with the updated rules.
+CLUSTER_UPDATE2_VARIANT ?= update2
+.PHONY: cluster-update2
+cluster-update2: kit-update
+	$(CLUSTER_UPDATE_ORFS) FLOW_VARIANT=$(CLUSTER_UPDATE2_VARIANT) LIB_DIR=$(KIT_UPDATE_PLATFORM)/lib/NLDM run RUN_SCRIPT=$(PROJECT)/flow/lib/eco.tcl \
+	  RUN_LOG_NAME_STEM=eco \
+	  ECO_BASE=$(CLUSTER_WORK)/results/asap7/ftx_cluster/$(CLUSTER_UPDATE_VARIANT) \
+	  ECO_DRC_REPORT=$(CLUSTER_WORK)/reports/asap7/ftx_cluster/$(CLUSTER_UPDATE_VARIANT)/5_route_drc.rpt \
+	  ECO_GRT_TCL=$(PROJECT)/flow/ftx_cluster/global_route.tcl \
+	  ECO_PRE_TCL=$(PROJECT)/flow/lib/vt_swaps.tcl ECO_VT_SWAPS=$(PROJECT)/eco/kit_update/top_update2_swaps.txt \
+	  ECO_REPAIRS=none ECO_PRE_BEFORE_GRT=1 ECO_SDC=$(CLUSTER_ECO_SDC) ECO_FOOTPRINT=routing \
+	  ECO_PIN_ACCESS=session DETAILED_ROUTE_END_ITERATION=$(CLUSTER_UPDATE_DRT_ITERATIONS)
+	$(CLUSTER_UPDATE_ORFS) FLOW_VARIANT=$(CLUSTER_UPDATE2_VARIANT) do-finish do-gds
+	$(CLUSTER_UPDATE_ORFS) FLOW_VARIANT=$(CLUSTER_UPDATE2_VARIANT) run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl RUN_LOG_NAME_STEM=net_names
+
 # The top's RTL synthesized with the updated kit, for the equivalence check
 cluster-update-synth: kit-update
 	$(CLUSTER_UPDATE_ORFS) FLOW_VARIANT=update_synth synth
