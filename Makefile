@@ -236,9 +236,10 @@ signoff-port-update: signoff-port
 signoff-cluster-update: signoff-cluster signoff-port-update
 	$(MAKE) -j1 cluster-update-synth
 	$(MAKE) -j1 cluster-update
+	$(MAKE) -j1 cluster-update2
 
 # The kit update's databases get the scan shift and the targets as well.
-UPDATE_CHECKS_VARIANTS = PORT_VARIANT=$(PORT_UPDATE_VARIANT) CLUSTER_VARIANT=$(CLUSTER_UPDATE_VARIANT)
+UPDATE_CHECKS_VARIANTS = PORT_VARIANT=$(PORT_UPDATE_VARIANT) CLUSTER_VARIANT=$(CLUSTER_UPDATE2_VARIANT)
 
 signoff-checks:
 	mkdir -p $(SIGNOFF_OUT)

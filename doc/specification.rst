@@ -931,8 +931,14 @@ the swaps move cells and reroute their nets. The partition's update takes two ro
 the first (``make port-update``) makes the swaps and the slew, setup and hold repairs at
 the new capacitance; the second (``make port-update2``) takes the cells on the paths that
 still miss to another threshold voltage, chosen on the first round's sign-off
-parasitics, and keeps every wire. Every ECO round keeps the SRAMs, tap cells and, at the
-top, the partitions FIXED.
+parasitics, and keeps every wire. The top's update takes two rounds as well: the first
+(``make cluster-update``) makes the swaps, first meets hold where it can by stepping the
+buffers and delay cells of missing paths one threshold voltage up, then repairs slew,
+setup and hold against the updated partition views; the second (``make cluster-update2``)
+takes cells to another threshold voltage, the DLP inputs' delay cells one step down where
+hold has room, and a few repeaters to a stronger drive, chosen on the first round's
+sign-off parasitics. Every ECO round keeps the SRAMs, tap cells and, at the top, the
+partitions FIXED.
 
 Model checking
 ==============

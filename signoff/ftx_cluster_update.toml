@@ -1,10 +1,11 @@
-# The transmit cluster after the late kit update (make cluster-update), an ECO on the
-# top's routed database with the updated partition's views
+# The transmit cluster after the late kit update (make cluster-update, then its second
+# round, make cluster-update2), an ECO on the top's routed database with the updated
+# partition's views
 include = ["signoff/ftx_cluster_common.toml"]
 name = "ftx_cluster_update"
 
 [vars]
-variant = "update"
+variant = "update2"
 start = "eco7"
 
 [files]
