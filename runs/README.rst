@@ -730,6 +730,26 @@ what followed.
      - 0 (router)
      -
      - ``kit_update.rst``
+   * - cluster-update-11 on cluster-eco-14 (variant update)
+     - ftx_cluster
+     - kit update ECO, GDS (sign-off figures, slack, electrical and clocks only)
+     - -104.9
+     - -2,330
+     - -38.3
+     - 0
+     - 0 (router)
+     -
+     - ``kit_update.rst``
+   * - cluster-update-12 on cluster-update-11 (variant update2)
+     - ftx_cluster
+     - kit update round 2, threshold-voltage swaps and three repeaters, GDS (sign-off figures, recorded); the top update's variant of record
+     - -1.4
+     - -1.4
+     - -38.3
+     - 0
+     - 0 (router)
+     -
+     - ``kit_update.rst``
 
 Hold is at the fast corner from the clock tree on. The figures of clock-tree and
 global-route rows are the flow's own, with placement or global-route parasitics; the

@@ -39,7 +39,14 @@ only): no xp33 cell, pins, outline, SRAMs and tap cells kept (FIXED), `make
 eco-update-port` and the scan shift through its four chains pass; sign-off reads SIGNOFF
 OPEN, with setup at SS (-35.3 ps, 8 endpoints), hold at FF (-9.4 ps, fabric inputs), slew
 on six pins and port register skew (61.2 ps at FF) open, and the frozen logic comparison
-a `tool:` row. At the top the update has no clean routed database: its router ends with markers in the die's south-east corner, where the DLP inputs enter and miss setup at SS and hold at FF at once under the updated kit (cluster-update-4 to -9, last 205 markers), so its sign-off, update check, scan shift and targets have not run (`runs/kit_update.rst`). Each open item is a row in
+a `tool:` row. At the top it takes two rounds on cluster-eco-14 (cluster-update-11, then
+cluster-update-12, variant `update2`): no xp33 cell, partitions and tap cells kept
+(FIXED), `make eco-update-cluster`, the scan shift through every chain and the targets
+pass on both levels' update databases; sign-off reads setup -1.4 ps at SS (one
+endpoint), hold -38.3 ps at FF on 134 endpoints (the PHY credit inputs, whose window
+under the updated partition views the top cannot widen, and slices' input registers at
+about -10 ps) and slew over 320 ps by up to 6.4 ps on 12 pins, with the frozen logic
+comparison a `tool:` row (`runs/kit_update.rst`). Each open item is a row in
 `signoff/pending`.
 
 ![ftx_cluster routed](runs/images/ftx_cluster_route.png)
@@ -67,12 +74,12 @@ before them, whose swaps change no shape that they draw.
 | outline | about 2.5:1, long edge south | 681.102 x 268.380 um (2.54:1); partition 80.352 x 245.700 um | cluster-eco-14 (`make targets`) |
 | top channels | at most 12 um | north 11.88 um, south 10.80 um, gaps 4.32 um | cluster-eco-14 (`make targets`) |
 | clock arrival at port registers | partition clock pins within 35 ps of their mean; port registers within 105 ps of the flat mean | pass: partition pins within 7.9 ps, the partitions' port registers within 35.5 ps and the top's within 73.7 ps of the flat mean (725.7 ps, slow corner) | port-eco-6, cluster-eco-14 (`make targets`) |
-| scan | four chains per partition, two `clk_link` and one `clk_apb` chain at the top | 1,578/1,579/1,579/1,579 per partition, every SRAM chip enable low through the shift; top chains shift; all on the routed databases, and the partition's chains on its kit update too | port-eco-6, cluster-eco-14, port-update-9 (`make checks`, `make scan-shift-port PORT_VARIANT=update2`) |
+| scan | four chains per partition, two `clk_link` and one `clk_apb` chain at the top | 1,578/1,579/1,579/1,579 per partition, every SRAM chip enable low through the shift; top chains shift; all on the routed databases, and on both levels' kit update databases too | port-eco-6, cluster-eco-14, port-update-9, cluster-update-12 (`make checks`, `make PORT_VARIANT=update2 CLUSTER_VARIANT=update2 scan-shift-port scan-shift-cluster`) |
 | mutants | 85% of 30, 70% of 20 in control | pass at both levels (sign-off `mutants`) | port-eco-6 and cluster-eco-14 sign-off, bench-5 |
 | coverage | 90% of lines and branches | pass at both levels (sign-off `coverage`) | port-eco-6 and cluster-eco-14 sign-off, bench-5 |
 | no unknown control output after reset | four-state run | none unknown | `make xcheck` |
 | sign-off | SIGNOFF PASS at both levels | ftx_port (port-eco-6): SIGNOFF PASS, 27 checks pass. ftx_cluster (cluster-eco-14): SIGNOFF PASS, 29 checks pass (DRC on the drawn windows, LVS, mutants, coverage and `levels` among them). The design is not signed off: `make flat-timing` fails, the kit update is not signed off, and `make signoff` has not been run whole | port-eco-6, cluster-eco-14 (`signoff run --record`, `runs/port_route.rst`, `runs/cluster_route.rst`) |
-| late kit update | no xp33 instance at any level, every target met, netlists equivalent to the frozen RTL, outlines, pins and macros unchanged | ftx_port (port-update-9, the second round on port-eco-6): no xp33 instance, SRAMs, tap cells, die and pins as signed off and FIXED (`make eco-update-port`, sign-off `frozen` pins, pin order, outline), equivalent to the frozen RTL resynthesized with the updated kit (`equiv`) and to the RTL (`rtl`), DRC, LVS, IR drop, mutants and coverage pass, scan shift through its four chains passes; SIGNOFF OPEN: setup -35.3 ps at SS, hold -9.4 ps at FF, slew on 6 pins at SS and port register skew 61.2 ps at FF open, and the frozen logic comparison is a `tool:` row; 7,579 cells resized, 292 added, 0 removed. ftx_cluster: the update's router stalled on cluster-eco-10 (cluster-update-4 and -5, stopped at about 1,200 and 1,500 violations), so its sign-off, `make eco-update-cluster`, scan shift and targets are not run | port-update-9 (`signoff run signoff/ftx_port_update.toml --record`), `runs/kit_update.rst` |
+| late kit update | no xp33 instance at any level, every target met, netlists equivalent to the frozen RTL, outlines, pins and macros unchanged | ftx_port (port-update-9, the second round on port-eco-6): no xp33 instance, SRAMs, tap cells, die and pins as signed off and FIXED (`make eco-update-port`, sign-off `frozen` pins, pin order, outline), equivalent to the frozen RTL resynthesized with the updated kit (`equiv`) and to the RTL (`rtl`), DRC, LVS, IR drop, mutants and coverage pass, scan shift through its four chains passes; SIGNOFF OPEN: setup -35.3 ps at SS, hold -9.4 ps at FF, slew on 6 pins at SS and port register skew 61.2 ps at FF open, and the frozen logic comparison is a `tool:` row; 7,579 cells resized, 292 added, 0 removed. ftx_cluster (cluster-update-12, the second round on cluster-eco-14): no xp33 instance, partitions, tap cells and die as signed off and FIXED (`make eco-update-cluster`), equivalent to the top's RTL resynthesized with the updated kit and to the RTL, DRC on the drawn windows, LVS, IR drop, mutants and coverage pass, port register skew and clock slew pass, the scan shift through every chain and the targets pass (SLVT 27.4% of the whole cluster); open: setup -1.4 ps at SS, hold -38.3 ps at FF (134 endpoints), slew on 12 pins, and the frozen logic comparison a `tool:` row | port-update-9, cluster-update-12 (`signoff run signoff/ftx_port_update.toml --record`, `signoff/ftx_cluster_update.toml --record`), `runs/kit_update.rst` |
 
 The runs and their records are in `runs/` (table in `runs/README.rst`). What is not met
 yet stands in `signoff/pending`, a row each with its figure.
@@ -115,7 +122,7 @@ Other targets:
 | `make cluster-eco`, `cluster-eco-vt`, `cluster-eco-slew`, `cluster-eco-slew2`, `cluster-eco-slew-vt`, `cluster-eco-flat` | the top's ECO on its routed database with the level's own constraints (variant `eco2`, against the partition's `eco2` views), its round of threshold-voltage swaps (variant `eco3`, `flow/ftx_cluster/eco_top_vt.tcl`, against the signed partition's views), the slew repair into the partitions and its second step (variants `eco4` and `eco5`, against those views with the kit's slew limit, `make cluster-slew-views`), a second round of swaps (variant `eco6`, `flow/ftx_cluster/eco_slew_vt_swaps.txt`), and swaps with nine stronger trunk repeaters for flat timing (variant `eco7`, `flow/ftx_cluster/eco_flat_swaps.txt`), the top's run of record (`CLUSTER_VARIANT`) |
 | `make kit-update` | the late kit update derived from the installed kit (`eco/kit_update/derive_kit.py`) into `build/kit_update` |
 | `make port-update`, `port-update2`, `port-update-synth`, `port-update-views` | the partition's kit-update ECO on `eco3` (variant `update`) and its round of threshold-voltage swaps (variant `update2`, `PORT_UPDATE_VARIANT`), the frozen RTL synthesized with the updated kit, and the updated views for the top |
-| `make cluster-update`, `cluster-update-synth` | the top's kit-update ECO on its run of record (`CLUSTER_UPDATE_BASE`, `eco7`), and its RTL synthesized with the updated kit |
+| `make cluster-update`, `cluster-update2`, `cluster-update-synth` | the top's kit-update ECO on its run of record (`CLUSTER_UPDATE_BASE`, `eco7`) and its round of threshold-voltage swaps and three stronger repeaters (variant `update2`, `eco/kit_update/top_update2_swaps.txt`), and its RTL synthesized with the updated kit |
 | `make eco-update-port`, `eco-update-cluster`, `eco-update-bad` | the update's own check (no xp33 cell, macros, tap cells and die in place and FIXED, resized cells of the same function, added cells only buffers) and its bad inputs |
 | `make port-check`, `make cluster-check` | floorplan and placement checks of each level |
 | `make checks` | scan shift through every chain of both levels, and the four-state run (`checks/README.rst`) |
@@ -195,10 +202,20 @@ Each failing or open sign-off item has its row in `signoff/pending`. Beyond thos
   rounds (port-update-9), setup at SS (-35.3 ps on paths with every cell but their delay
   cells in SLVT), hold at FF (-9.4 ps on fabric inputs), slew on six pins and port
   register skew (61.2 ps at FF, the port tree's north leaves) are open; each needs cells
-  placed and routed. At the top the update's detailed router stalled on cluster-eco-10 (1,234 violations from the eighth pass in cluster-update-4, 1,541 at the sixth in cluster-update-5 with a free site beside moved cells), where cluster-update-3 on the layout before the mend had ended clean. A run stopped after four router passes (cluster-update-6) put 1,488 of its 1,658 markers in an 8 x 8 um box at the die's south-east corner, among the DLP inputs' and the east registers' nets; that corner needs room before the update can route. The rows of the top's update in `signoff/pending` carry cluster-update-3's figures and say so. Sign-off's `frozen` logic comparison reads the
+  placed and routed. At the top, after two rounds on cluster-eco-14 (cluster-update-12),
+  setup at SS (-1.4 ps, one endpoint), hold at FF (-38.3 ps on 134 endpoints) and slew on
+  12 pins of slice 0 are open. The PHY credit inputs bind: the partition's update moved
+  `phy_credit_q`'s clock pin onto a branch net, its fast view asks 177.4 ps of hold at
+  that pin (151.5 ps frozen), and the window between setup at SS and hold at FF is then
+  narrower than any delay cell's spread between the corners; it needs the partition's
+  `phy_credit_q` path mended in its update. The slices' input registers need delay cells
+  placed and routed. The top's update routed clean on cluster-eco-13 and -14
+  (cluster-update-10 to -12), its hold by threshold voltage reading slacks in the right
+  unit and adding 25 and 26 hold buffers; which change ended the earlier attempts' router
+  stalls in the die's south-east corner was not isolated (`runs/kit_update.rst`). Sign-off's `frozen` logic comparison reads the
   start's xp33 cells with the updated kit's Liberty, which lacks them, and counts them
   removed (13,012 changes on port-update-7 and port-update-9, tried again with version
-  1.6d of the command): a `tool:` row; `checks/eco_update.py` stands in with `equiv` and
+  1.6d of the command, and 12,340 on cluster-update-12): a `tool:` row; `checks/eco_update.py` stands in with `equiv` and
   `rtl`.
 - The detailed router stopped on DRT-1231 (a register pin without an access point) in
   ECOs that routed many nets again (cluster-eco-1, cluster-eco-2, port-update-2) and in
