@@ -204,6 +204,9 @@ After the late kit update the partition's ECO database is the variant ``update2`
 top come from ``make port-update-views``. The update is not signed off: after its second
 round setup at SS (-35.3 ps), hold at FF (-9.4 ps), data slew on six pins and port
 register skew (61.2 ps at FF) are open, and sign-off cannot compare the logic across the
-kit change. The top's update has no routed database on the current layout: its
-detailed router did not converge, and the top's update is not signed off. The SRAM
+kit change. The top's update database is the variant ``update2`` (``make cluster-update
+cluster-update2``), with the same outline, pins and partition places; it is not signed
+off either: hold at FF on the PHY credit inputs (-38.3 ps, which the partition's updated
+``phy_credit_q`` path sets) and on the slices' input registers, setup at SS (-1.4 ps) and
+slew on 12 pins are open. The SRAM
 figure stays at 3 mW each, as the update changes no macro.
