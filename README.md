@@ -172,7 +172,7 @@ Each failing or open sign-off item has its row in `signoff/pending`. Beyond thos
   (`flow/lib/vt_whatif.tcl`) and read sign-off's own figures to the tenth of a
   picosecond; their margins are thin (+0.7 and +0.9 ps of setup at SS, +3.7 and +0.6 ps of
   hold at FF).
-- The PHY credit inputs set the top's hold (+0.7 ps, port 7): each port's window between
+- The PHY credit inputs set the top's hold (+0.6 ps, port 7): each port's window between
   setup at SS and hold at FF comes from the partition's `phy_credit_q` path and the top's
   clock arrival at that partition; port 0's clock pin was made later by one delay buffer
   (cluster-eco-10), and those of ports 4 and 7 earlier (cluster-eco-13), to fit it
@@ -187,17 +187,10 @@ Each failing or open sign-off item has its row in `signoff/pending`. Beyond thos
   PHY credit registers alone: setup -14.2 to -20.8 ps (func, slow) on all eight ports and
   hold -6.6, -6.3 and -3.6 ps (func, fast) on ports 7, 4 and 0; slew, capacitance and shift
   pass. Sign-off through the partition views meets those pins (hold +0.6 ps): the views
-  give each input one setup and hold time whatever its slew and carry no slew limit of
-  their own, and the flow's extraction, which flat timing reads, puts the partitions'
-  clock pins up to 18 ps earlier at SS than sign-off's. Port 0's window in flat timing is
-  about 23 ps short, which threshold voltage at the top cannot widen; the partition's
-  `phy_credit_q` path sets it. On cluster-eco-10 the same check had found 171 partition
-  inputs at 330 ps to 1.51 ns of slew, which sign-off could not see; the views the top now
-  reads carry the kit's 320 ps limit (`make cluster-slew-views`), the slew rounds brought
-  every pin within it, and the round for flat timing (cluster-eco-14) the DLP and ACK/NAK
-  trunks (`runs/cluster_route.rst`, Fourteenth pass). Flat timing's earlier hold misses
-  came from its port budget reference, which now matches sign-off's
-  (`flow/ftx_cluster/port_reference.tcl`).
+  give each input one setup and hold time whatever its slew, and the flow's extraction,
+  which flat timing reads, puts the partitions' clock pins up to 18 ps earlier at SS than
+  sign-off's. Port 0's window in flat timing is about 23 ps short, which threshold
+  voltage at the top cannot widen; the partition's `phy_credit_q` path sets it.
 - The late kit update is not signed off at either level. At the partition, after two
   rounds (port-update-9), setup at SS (-35.3 ps on paths with every cell but their delay
   cells in SLVT), hold at FF (-9.4 ps on fabric inputs), slew on six pins and port
@@ -209,14 +202,11 @@ Each failing or open sign-off item has its row in `signoff/pending`. Beyond thos
   that pin (151.5 ps frozen), and the window between setup at SS and hold at FF is then
   narrower than any delay cell's spread between the corners; it needs the partition's
   `phy_credit_q` path mended in its update. The slices' input registers need delay cells
-  placed and routed. The top's update routed clean on cluster-eco-13 and -14
-  (cluster-update-10 to -12), its hold by threshold voltage reading slacks in the right
-  unit and adding 25 and 26 hold buffers; which change ended the earlier attempts' router
-  stalls in the die's south-east corner was not isolated (`runs/kit_update.rst`). Sign-off's `frozen` logic comparison reads the
-  start's xp33 cells with the updated kit's Liberty, which lacks them, and counts them
-  removed (13,012 changes on port-update-7 and port-update-9, tried again with version
-  1.6d of the command, and 12,340 on cluster-update-12): a `tool:` row; `checks/eco_update.py` stands in with `equiv` and
-  `rtl`.
+  placed and routed. Sign-off's `frozen` logic comparison reads the start's xp33 cells
+  with the updated kit's Liberty, which lacks them, and counts them removed (13,012
+  changes on port-update-7 and port-update-9, tried again with version 1.6d of the
+  command, and 12,340 on cluster-update-12): a `tool:` row; `checks/eco_update.py` stands
+  in with `equiv` and `rtl`.
 - The detailed router stopped on DRT-1231 (a register pin without an access point) in
   ECOs that routed many nets again (cluster-eco-1, cluster-eco-2, port-update-2) and in
   port-eco-4, where the pin access check in a session of its own found no such pin.
@@ -230,4 +220,4 @@ Each failing or open sign-off item has its row in `signoff/pending`. Beyond thos
   shows only behind a one-DW TLP, shorter than the 3-DW minimum of the fabric protocol,
   so no legal stimulus reaches it (`runs/bench.rst`).
 - Cell counts are over the plan's estimates (partition 31,598 against 22,000, whole
-  cluster 290,300 against about 190,000).
+  cluster 290,684 against about 190,000; targets table).
