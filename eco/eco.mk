@@ -66,6 +66,52 @@ port-update2: kit-update
 	$(PORT_ORFS) KIT_UPDATE=$(KIT_UPDATE_DIR) FLOW_VARIANT=update2 run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl \
 	  RUN_LOG_NAME_STEM=net_names
 
+# The third round on the second (variant update3): a clock buffer partway up
+# clkbuf_1_1_0's net drives the port tree's north leaves, and the delay
+# cells that stand as repeaters become buffers (eco/kit_update/port_round3.tcl); no
+# repair. The changed cells
+# are legalized and their nets routed again, pin access checked in a session of its own.
+PORT_UPDATE3_VARIANT ?= update3n
+PORT_UPDATE3_NORTH_Y ?= 222
+.PHONY: port-update3
+port-update3: PORT_STEP_THREADS = 4
+port-update3: kit-update
+	$(PORT_ORFS) KIT_UPDATE=$(KIT_UPDATE_DIR) LIB_DIR=$(KIT_UPDATE_PLATFORM)/lib/NLDM FLOW_VARIANT=$(PORT_UPDATE3_VARIANT) \
+	  run RUN_SCRIPT=$(PROJECT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_BASE=$(PORT_WORK)/results/asap7/ftx_port/update2 \
+	  ECO_DRC_REPORT=$(PORT_WORK)/reports/asap7/ftx_port/update2/5_route_drc.rpt \
+	  ECO_GRT_TCL=$(PROJECT)/flow/ftx_port/global_route.tcl \
+	  ECO_PRE_TCL=$(PROJECT)/eco/kit_update/port_round3.tcl ECO_REPAIRS=none \
+	  PORT_CLOCK_NORTH_Y=$(PORT_UPDATE3_NORTH_Y) \
+	  ECO_SDC=$(PROJECT)/flow/ftx_port/func.sdc ECO_FOOTPRINT=routing ECO_PIN_ACCESS=session
+	$(PORT_ORFS) KIT_UPDATE=$(KIT_UPDATE_DIR) FLOW_VARIANT=$(PORT_UPDATE3_VARIANT) do-finish do-gds
+	$(PORT_ORFS) KIT_UPDATE=$(KIT_UPDATE_DIR) FLOW_VARIANT=$(PORT_UPDATE3_VARIANT) run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl \
+	  RUN_LOG_NAME_STEM=net_names
+
+# The fourth round on the third (variant update4): three east north leaves onto the
+# north buffer's net, threshold-voltage swaps for setup and delay cells at the hold
+# misses (eco/kit_update/port_round4.tcl), then setup repair under 3 ps, on the third
+# round's extraction. New and changed cells are legalized and their nets routed
+# again, pin access checked in a session of its own.
+PORT_UPDATE4_VARIANT ?= update4
+.PHONY: port-update4
+port-update4: PORT_STEP_THREADS = 4
+port-update4: kit-update
+	$(PORT_ORFS) KIT_UPDATE=$(KIT_UPDATE_DIR) FLOW_VARIANT=$(PORT_UPDATE4_VARIANT) run RUN_SCRIPT=$(PROJECT)/eco/kit_update/extract.tcl \
+	  RUN_LOG_NAME_STEM=extract ECO_BASE=$(PORT_WORK)/results/asap7/ftx_port/$(PORT_UPDATE3_VARIANT) \
+	  ECO_SPEF=$(PORT_WORK)/results/asap7/ftx_port/$(PORT_UPDATE4_VARIANT)/eco_start.spef
+	$(PORT_ORFS) KIT_UPDATE=$(KIT_UPDATE_DIR) LIB_DIR=$(KIT_UPDATE_PLATFORM)/lib/NLDM FLOW_VARIANT=$(PORT_UPDATE4_VARIANT) \
+	  run RUN_SCRIPT=$(PROJECT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_BASE=$(PORT_WORK)/results/asap7/ftx_port/$(PORT_UPDATE3_VARIANT) \
+	  ECO_DRC_REPORT=$(PORT_WORK)/reports/asap7/ftx_port/$(PORT_UPDATE3_VARIANT)/5_route_drc.rpt \
+	  ECO_GRT_TCL=$(PROJECT)/flow/ftx_port/global_route.tcl \
+	  ECO_PRE_TCL=$(PROJECT)/eco/kit_update/port_round4.tcl ECO_REPAIRS=setup ECO_SETUP_SLACK_MARGIN=3 ECO_REPEATER_DONT_USE='HB*' \
+	  ECO_SPEF=$(PORT_WORK)/results/asap7/ftx_port/$(PORT_UPDATE4_VARIANT)/eco_start.spef \
+	  ECO_SDC=$(PROJECT)/flow/ftx_port/func.sdc ECO_FOOTPRINT=routing ECO_PIN_ACCESS=session
+	$(PORT_ORFS) KIT_UPDATE=$(KIT_UPDATE_DIR) FLOW_VARIANT=$(PORT_UPDATE4_VARIANT) do-finish do-gds
+	$(PORT_ORFS) KIT_UPDATE=$(KIT_UPDATE_DIR) FLOW_VARIANT=$(PORT_UPDATE4_VARIANT) run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl \
+	  RUN_LOG_NAME_STEM=net_names
+
 # The frozen RTL synthesized with the updated kit, for the equivalence check: the frozen
 # synthesis netlist holds xp33 cells, which the updated kit's Liberty lacks.
 port-update-synth: kit-update
@@ -158,6 +204,27 @@ cluster-update2: kit-update
 	  ECO_PIN_ACCESS=session DETAILED_ROUTE_END_ITERATION=$(CLUSTER_UPDATE_DRT_ITERATIONS)
 	$(CLUSTER_UPDATE_ORFS) FLOW_VARIANT=$(CLUSTER_UPDATE2_VARIANT) do-finish do-gds
 	$(CLUSTER_UPDATE_ORFS) FLOW_VARIANT=$(CLUSTER_UPDATE2_VARIANT) run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl RUN_LOG_NAME_STEM=net_names
+
+# The top's third round on the second (variant update3): three threshold-voltage swaps
+# for setup, a buffer for slew on slice 0's spill_valid net and delay cells at the hold
+# misses but the PHY credit inputs (eco/kit_update/top_round3.tcl), on the second
+# round's extraction and the partition views of the update's variant of record; no
+# repair. New and changed cells are legalized and their nets routed again, pin access
+# checked in a session of its own.
+CLUSTER_UPDATE3_VARIANT ?= update3
+.PHONY: cluster-update3
+cluster-update3: kit-update
+	$(CLUSTER_UPDATE_ORFS) FLOW_VARIANT=$(CLUSTER_UPDATE3_VARIANT) LIB_DIR=$(KIT_UPDATE_PLATFORM)/lib/NLDM run RUN_SCRIPT=$(PROJECT)/flow/lib/eco.tcl \
+	  RUN_LOG_NAME_STEM=eco \
+	  ECO_BASE=$(CLUSTER_WORK)/results/asap7/ftx_cluster/$(CLUSTER_UPDATE2_VARIANT) \
+	  ECO_DRC_REPORT=$(CLUSTER_WORK)/reports/asap7/ftx_cluster/$(CLUSTER_UPDATE2_VARIANT)/5_route_drc.rpt \
+	  ECO_GRT_TCL=$(PROJECT)/flow/ftx_cluster/global_route.tcl \
+	  ECO_PRE_TCL=$(PROJECT)/eco/kit_update/top_round3.tcl \
+	  ECO_REROUTE_PINS=$(PROJECT)/eco/kit_update/reroute_pins_top3.txt \
+	  ECO_REPAIRS=none ECO_SDC=$(CLUSTER_ECO_SDC) ECO_FOOTPRINT=routing ECO_PADDING=2 \
+	  ECO_PIN_ACCESS=session DETAILED_ROUTE_END_ITERATION=$(CLUSTER_UPDATE_DRT_ITERATIONS)
+	$(CLUSTER_UPDATE_ORFS) FLOW_VARIANT=$(CLUSTER_UPDATE3_VARIANT) do-finish do-gds
+	$(CLUSTER_UPDATE_ORFS) FLOW_VARIANT=$(CLUSTER_UPDATE3_VARIANT) run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl RUN_LOG_NAME_STEM=net_names
 
 # The top's RTL synthesized with the updated kit, for the equivalence check
 cluster-update-synth: kit-update

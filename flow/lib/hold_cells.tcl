@@ -11,6 +11,9 @@
 # (port-eco-2: -5.5 ps against -0.5 ps).
 # ::hold_cells_buffer_first (default 1): 0 gives a delay cell wherever 50 ps of setup is
 # left, however small the miss, as the partition's first two ECO rounds ran.
+# ::hold_cells_skip (default none): glob patterns of endpoint pins that get no cell (the
+# top's PHY credit inputs, whose window between setup at SS and hold at FF is narrower
+# than a delay cell's spread between the corners).
 
 # A delay cell takes about 40 ps of setup at the slow corner, a small buffer about 15
 set delay_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0]
@@ -18,6 +21,7 @@ set small_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
 set small_cell_delay 10.0
 set hold_margin [expr {[info exists ::hold_cells_margin] ? $::hold_cells_margin : 0.0}]
 set buffer_first [expr {[info exists ::hold_cells_buffer_first] ? $::hold_cells_buffer_first : 1}]
+set skip [expr {[info exists ::hold_cells_skip] ? $::hold_cells_skip : {}}]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set added 0
@@ -30,6 +34,16 @@ for {set round 1} {$round <= 6} {incr round} {
   }
   foreach miss $misses {
     lassign $miss pin_name slack
+    set skipped 0
+    foreach pattern $skip {
+      if {[string match $pattern $pin_name]} { set skipped 1 }
+    }
+    if {$skipped} {
+      if {$round == 1} {
+        puts [format "hold cells: %s misses hold by %.1f ps, left out (%s)" $pin_name $slack $skip]
+      }
+      continue
+    }
     set pin [get_pins $pin_name]
     set setup [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
     if {$buffer_first && $setup >= 25.0 && $hold_margin - $slack <= $small_cell_delay} {

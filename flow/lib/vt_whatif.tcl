@@ -45,6 +45,10 @@ foreach name {libs sdc vars} {
 
 suppress_message STA 1212
 foreach lib $::so::libs {
+  # a run from another checkout names its own build folder: read VT_ROOT's copy
+  if {![file exists $lib] && [regexp {/build/(.*)$} $lib -> rest]} {
+    set lib $::env(VT_ROOT)/build/$rest
+  }
   read_liberty $lib
 }
 read_db $dir/layout/final.odb
