@@ -230,6 +230,9 @@ signoff-cluster: signoff-cluster-route signoff-port
 signoff-port-update: signoff-port
 	$(MAKE) -j1 port-update
 	$(MAKE) -j1 port-update2
+	$(MAKE) -j1 port-update-round-views
+	$(MAKE) -j1 port-update3
+	$(MAKE) -j1 port-update4
 	$(MAKE) -j1 port-update-synth
 	$(MAKE) -j1 port-update-views
 
@@ -237,9 +240,12 @@ signoff-cluster-update: signoff-cluster signoff-port-update
 	$(MAKE) -j1 cluster-update-synth
 	$(MAKE) -j1 cluster-update
 	$(MAKE) -j1 cluster-update2
+	$(MAKE) -j1 cluster-update3
+	$(MAKE) -j1 cluster-update4
+	$(MAKE) -j1 cluster-update-gds
 
 # The kit update's databases get the scan shift and the targets as well.
-UPDATE_CHECKS_VARIANTS = PORT_VARIANT=$(PORT_UPDATE_VARIANT) CLUSTER_VARIANT=$(CLUSTER_UPDATE2_VARIANT)
+UPDATE_CHECKS_VARIANTS = PORT_VARIANT=$(PORT_UPDATE_VARIANT) CLUSTER_VARIANT=$(CLUSTER_UPDATE4_VARIANT)
 
 signoff-checks:
 	mkdir -p $(SIGNOFF_OUT)

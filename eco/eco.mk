@@ -3,7 +3,7 @@
 KIT_UPDATE_DIR = $(PROJECT)/build/kit_update
 KIT_UPDATE_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
-.PHONY: kit-update port-update port-update2 port-update-synth port-update-views cluster-update cluster-update-synth
+.PHONY: kit-update port-update port-update2 port-update3 port-update4 port-update-synth port-update-views cluster-update cluster-update-synth
 
 # The derived kit: Liberty without xp33 cells, rules and layer RC at 1.15 times the
 # capacitance on M1 to M7
@@ -112,6 +112,29 @@ port-update4: kit-update
 	$(PORT_ORFS) KIT_UPDATE=$(KIT_UPDATE_DIR) FLOW_VARIANT=$(PORT_UPDATE4_VARIANT) run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl \
 	  RUN_LOG_NAME_STEM=net_names
 
+# The fifth round on the fourth (variant update5): the repeater behind the north clock
+# buffer moved (PORT_UPDATE5_CLOCK near or split) and delay cells at the hold misses
+# (eco/kit_update/port_round5.tcl), on the fourth round's extraction; no repair.
+PORT_UPDATE5_VARIANT ?= update5
+PORT_UPDATE5_CLOCK ?= near
+.PHONY: port-update5
+port-update5: PORT_STEP_THREADS = 4
+port-update5: kit-update
+	$(PORT_ORFS) KIT_UPDATE=$(KIT_UPDATE_DIR) FLOW_VARIANT=$(PORT_UPDATE5_VARIANT) run RUN_SCRIPT=$(PROJECT)/eco/kit_update/extract.tcl \
+	  RUN_LOG_NAME_STEM=extract ECO_BASE=$(PORT_WORK)/results/asap7/ftx_port/$(PORT_UPDATE4_VARIANT) \
+	  ECO_SPEF=$(PORT_WORK)/results/asap7/ftx_port/$(PORT_UPDATE5_VARIANT)/eco_start.spef
+	$(PORT_ORFS) KIT_UPDATE=$(KIT_UPDATE_DIR) LIB_DIR=$(KIT_UPDATE_PLATFORM)/lib/NLDM FLOW_VARIANT=$(PORT_UPDATE5_VARIANT) \
+	  run RUN_SCRIPT=$(PROJECT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_BASE=$(PORT_WORK)/results/asap7/ftx_port/$(PORT_UPDATE4_VARIANT) \
+	  ECO_DRC_REPORT=$(PORT_WORK)/reports/asap7/ftx_port/$(PORT_UPDATE4_VARIANT)/5_route_drc.rpt \
+	  ECO_GRT_TCL=$(PROJECT)/flow/ftx_port/global_route.tcl \
+	  ECO_PRE_TCL=$(PROJECT)/eco/kit_update/port_round5.tcl ECO_REPAIRS=none PORT_ROUND5=$(PORT_UPDATE5_CLOCK) \
+	  ECO_SPEF=$(PORT_WORK)/results/asap7/ftx_port/$(PORT_UPDATE5_VARIANT)/eco_start.spef \
+	  ECO_SDC=$(PROJECT)/flow/ftx_port/func.sdc ECO_FOOTPRINT=routing ECO_PIN_ACCESS=session
+	$(PORT_ORFS) KIT_UPDATE=$(KIT_UPDATE_DIR) FLOW_VARIANT=$(PORT_UPDATE5_VARIANT) do-finish do-gds
+	$(PORT_ORFS) KIT_UPDATE=$(KIT_UPDATE_DIR) FLOW_VARIANT=$(PORT_UPDATE5_VARIANT) run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl \
+	  RUN_LOG_NAME_STEM=net_names
+
 # The frozen RTL synthesized with the updated kit, for the equivalence check: the frozen
 # synthesis netlist holds xp33 cells, which the updated kit's Liberty lacks.
 port-update-synth: kit-update
@@ -119,12 +142,23 @@ port-update-synth: kit-update
 
 # Partition views from the update's last round, for the top (the LEF is the signed
 # one's: pins and outline are kept), with the kit's slew limit on their pins
-PORT_UPDATE_VARIANT ?= update2
+PORT_UPDATE_VARIANT ?= update4
 PORT_UPDATE_VIEWS = $(PORT_WORK)/views_update
 CLUSTER_UPDATE_VIEWS = $(PROJECT)/build/ftx_cluster_views_update
 port-update-views:
 	$(MAKE) cluster-views PORT_VARIANT=$(PORT_UPDATE_VARIANT) KIT_UPDATE=$(KIT_UPDATE_DIR) PORT_VIEWS=$(PORT_UPDATE_VIEWS) \
 	  CLUSTER_VIEWS=$(CLUSTER_UPDATE_VIEWS) VIEW_SLEW_LIMIT=1
+
+# The top's update rounds (cluster-update to cluster-update3) read port-update-9's views
+# (update2), as they ran; the top's update is signed off against the views of the
+# partition update's variant of record (above)
+PORT_UPDATE_ROUND_VARIANT ?= update2
+PORT_UPDATE_ROUND_VIEWS = $(PORT_WORK)/views_update_rounds
+CLUSTER_UPDATE_ROUND_VIEWS = $(PROJECT)/build/ftx_cluster_views_update_rounds
+.PHONY: port-update-round-views
+port-update-round-views:
+	$(MAKE) cluster-views PORT_VARIANT=$(PORT_UPDATE_ROUND_VARIANT) KIT_UPDATE=$(KIT_UPDATE_DIR) PORT_VIEWS=$(PORT_UPDATE_ROUND_VIEWS) \
+	  CLUSTER_VIEWS=$(CLUSTER_UPDATE_ROUND_VIEWS) VIEW_SLEW_LIMIT=1
 
 # Top: the same swaps and repairs on the top's routed database, against the updated
 # partition views. As in the top's own ECO, pins left without access move their new
@@ -165,7 +199,7 @@ CLUSTER_UPDATE_DRT_ITERATIONS ?= 20
 CLUSTER_UPDATE_THREADS := 6
 CLUSTER_UPDATE_ORFS = OMP_NUM_THREADS=$(CLUSTER_UPDATE_THREADS) $(MAKE) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT)/flow/ftx_cluster/config.mk WORK_HOME=$(CLUSTER_WORK) NUM_CORES=$(CLUSTER_UPDATE_THREADS) \
-  PORT_VIEWS=$(CLUSTER_UPDATE_VIEWS) KIT_UPDATE=$(KIT_UPDATE_DIR)
+  PORT_VIEWS=$(CLUSTER_UPDATE_ROUND_VIEWS) KIT_UPDATE=$(KIT_UPDATE_DIR)
 CLUSTER_UPDATE_SPEF = $(CLUSTER_WORK)/results/asap7/ftx_cluster/$(CLUSTER_UPDATE_VARIANT)/eco_start.spef
 cluster-update: kit-update
 	$(CLUSTER_UPDATE_ORFS) FLOW_VARIANT=$(CLUSTER_UPDATE_VARIANT) run RUN_SCRIPT=$(PROJECT)/eco/kit_update/extract.tcl RUN_LOG_NAME_STEM=extract \
@@ -225,6 +259,32 @@ cluster-update3: kit-update
 	  ECO_PIN_ACCESS=session DETAILED_ROUTE_END_ITERATION=$(CLUSTER_UPDATE_DRT_ITERATIONS)
 	$(CLUSTER_UPDATE_ORFS) FLOW_VARIANT=$(CLUSTER_UPDATE3_VARIANT) do-finish do-gds
 	$(CLUSTER_UPDATE_ORFS) FLOW_VARIANT=$(CLUSTER_UPDATE3_VARIANT) run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl RUN_LOG_NAME_STEM=net_names
+
+# The top's fourth round on the third (variant update4): threshold-voltage swaps for the
+# setup misses that the third round's delay cells left on slice 0's fabric inputs, and
+# for the hold of slice 0's head registers behind spill_valid, whose net the third
+# round's slew buffer made faster (eco/kit_update/top_update4_swaps.txt, chosen on the
+# third round's sign-off parasitics), before the incremental global route starts; one
+# resized cell is legalized and its nets routed again; no repair.
+CLUSTER_UPDATE4_VARIANT ?= update4
+.PHONY: cluster-update4
+cluster-update4: kit-update
+	$(CLUSTER_UPDATE_ORFS) FLOW_VARIANT=$(CLUSTER_UPDATE4_VARIANT) LIB_DIR=$(KIT_UPDATE_PLATFORM)/lib/NLDM run RUN_SCRIPT=$(PROJECT)/flow/lib/eco.tcl \
+	  RUN_LOG_NAME_STEM=eco \
+	  ECO_BASE=$(CLUSTER_WORK)/results/asap7/ftx_cluster/$(CLUSTER_UPDATE3_VARIANT) \
+	  ECO_DRC_REPORT=$(CLUSTER_WORK)/reports/asap7/ftx_cluster/$(CLUSTER_UPDATE3_VARIANT)/5_route_drc.rpt \
+	  ECO_GRT_TCL=$(PROJECT)/flow/ftx_cluster/global_route.tcl \
+	  ECO_PRE_TCL=$(PROJECT)/flow/lib/vt_swaps.tcl ECO_VT_SWAPS=$(PROJECT)/eco/kit_update/top_update4_swaps.txt \
+	  ECO_REPAIRS=none ECO_PRE_BEFORE_GRT=1 ECO_SDC=$(CLUSTER_ECO_SDC) ECO_FOOTPRINT=routing \
+	  ECO_PIN_ACCESS=session DETAILED_ROUTE_END_ITERATION=$(CLUSTER_UPDATE_DRT_ITERATIONS)
+	$(CLUSTER_UPDATE_ORFS) FLOW_VARIANT=$(CLUSTER_UPDATE4_VARIANT) do-finish do-gds
+	$(CLUSTER_UPDATE_ORFS) FLOW_VARIANT=$(CLUSTER_UPDATE4_VARIANT) run RUN_SCRIPT=$(PROJECT)/flow/lib/net_names.tcl RUN_LOG_NAME_STEM=net_names
+
+# The top's update GDS merged again with the partition of the update's variant of record
+# (the rounds merged port-update-9's, whose views they read)
+.PHONY: cluster-update-gds
+cluster-update-gds: kit-update
+	$(CLUSTER_UPDATE_ORFS) FLOW_VARIANT=$(CLUSTER_UPDATE4_VARIANT) PORT_VIEWS=$(CLUSTER_UPDATE_VIEWS) do-gds
 
 # The top's RTL synthesized with the updated kit, for the equivalence check
 cluster-update-synth: kit-update
