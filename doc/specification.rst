@@ -927,17 +927,26 @@ compares with the frozen RTL synthesized with the updated kit, since the frozen
 synthesis netlist holds xp33 cells.
 
 The extra capacitance slows the long wires of both trees, and the repairs that follow
-the swaps move cells and reroute their nets. The partition's update takes two rounds:
+the swaps move cells and reroute their nets. The partition's update takes four rounds:
 the first (``make port-update``) makes the swaps and the slew, setup and hold repairs at
 the new capacitance; the second (``make port-update2``) takes the cells on the paths that
 still miss to another threshold voltage, chosen on the first round's sign-off
-parasitics, and keeps every wire. The top's update takes two rounds as well: the first
-(``make cluster-update``) makes the swaps, first meets hold where it can by stepping the
-buffers and delay cells of missing paths one threshold voltage up, then repairs slew,
-setup and hold against the updated partition views; the second (``make cluster-update2``)
-takes cells to another threshold voltage, the DLP inputs' delay cells one step down where
-hold has room, and a few repeaters to a stronger drive, chosen on the first round's
-sign-off parasitics. Every ECO round keeps the SRAMs, tap cells and, at the top, the
+parasitics, and keeps every wire; the third (``make port-update3``) puts a clock buffer
+partway up ``clkbuf_1_1_0``'s net to drive the port tree's north leaves, whose long
+branch the extra capacitance slows, with a second repeater for the west leaves, and
+makes the delay cells that stood as repeaters on long wires buffers; the fourth
+(``make port-update4``) moves three more north leaves onto the new buffer's net, swaps
+threshold voltage on two setup paths and puts delay cells at the hold misses. The top's
+update takes four rounds as well: the first (``make cluster-update``) makes the swaps,
+first meets hold where it can by stepping the buffers and delay cells of missing paths
+one threshold voltage up, then repairs slew, setup and hold against the updated
+partition views; the second (``make cluster-update2``) takes cells to another threshold
+voltage, the DLP inputs' delay cells one step down where hold has room, and a few
+repeaters to a stronger drive; the third (``make cluster-update3``) adds a slew buffer on
+slice 0's ``spill_valid`` net and delay cells at the hold misses but the PHY credit
+inputs; the fourth (``make cluster-update4``) takes cells to another threshold voltage
+for the setup and hold that the third left, each round's cells chosen on the round
+before's sign-off parasitics. Every ECO round keeps the SRAMs, tap cells and, at the top, the
 partitions FIXED.
 
 Model checking

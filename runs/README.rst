@@ -612,7 +612,7 @@ what followed.
      - ``kit_update.rst``
    * - port-update-9 on port-update-8 (variant update2)
      - ftx_port
-     - kit update round 2, threshold-voltage swaps, GDS (sign-off figures, recorded); the update's variant of record
+     - kit update round 2, threshold-voltage swaps, GDS (sign-off figures, recorded)
      - -35.3
      - -147
      - -9.4
@@ -742,10 +742,60 @@ what followed.
      - ``kit_update.rst``
    * - cluster-update-12 on cluster-update-11 (variant update2)
      - ftx_cluster
-     - kit update round 2, threshold-voltage swaps and three repeaters, GDS (sign-off figures, recorded); the top update's variant of record
+     - kit update round 2, threshold-voltage swaps and three repeaters, GDS (sign-off figures, recorded)
      - -1.4
      - -1.4
      - -38.3
+     - 0
+     - 0 (router)
+     -
+     - ``kit_update.rst``
+   * - port-update-10 on port-update-9 (variant update3n)
+     - ftx_port
+     - kit update round 3, north clock buffer and repeaters, GDS (sign-off timing figures; six tree edits tried)
+     - -19.3
+     - -35
+     - -3.6
+     - 0
+     - 0 (router)
+     -
+     - ``kit_update.rst``
+   * - port-update-11 on port-update-10 (variant update4)
+     - ftx_port
+     - kit update round 4, leaves, swaps, delay cells, GDS (sign-off figures, recorded); the update's variant of record
+     - +2.1
+     - 0
+     - -3.1
+     - 0
+     - 0 (router)
+     -
+     - ``kit_update.rst``
+   * - port-update-12 on port-update-11 (variant update5)
+     - ftx_port
+     - kit update round 5, repeater moved, delay cells, GDS (sign-off timing figures); not adopted
+     - -18.3
+     - -18
+     - -0.6
+     - 0
+     - 0 (router)
+     -
+     - ``kit_update.rst``
+   * - cluster-update-13 on cluster-update-12 (variant update3)
+     - ftx_cluster
+     - kit update round 3, swaps, slew buffer, 395 delay cells, GDS (sign-off timing figures)
+     - -96.4
+     - -1,039
+     - -36.4
+     - 0
+     - 0 (router)
+     -
+     - ``kit_update.rst``
+   * - cluster-update-14 on cluster-update-13 (variant update4)
+     - ftx_cluster
+     - kit update round 4, threshold-voltage swaps, GDS (sign-off figures, recorded); the top update's variant of record
+     - +3.1
+     - 0
+     - -36.4
      - 0
      - 0 (router)
      -
